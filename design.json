@@ -7,6 +7,8 @@
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
+    "rtl/ingress_voq.sv",
+    "rtl/ingress_reader.sv",
     "rtl/clock_root.sv",
     "rtl/ingress_manager.sv",
     "rtl/matcher.sv",
