@@ -19,26 +19,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "cfg_clk", "period_ns": 1.818, "target_ns": 1.818},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "raisin_voq_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/raisin_voq_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/raisin_voq_ref_pkg.sv",
+      "tb/raisin_voq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=pause",
+      "+test=ordering",
+      "+test=enables",
+      "+test=matcher",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=axi",
+      "+test=pause_edge"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/ref_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "model": "tb/raisin_voq_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_flit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -187,7 +187,6 @@ module crossbar
   // Keep the gate open while any flop can change
   assign active = rst_q | (|cur_valid) | (|next_valid) | (|xo_valid) | (|conn_valid) | (|egr_switched);
 
-`ifndef SYNTHESIS
   // Check the connection order and the flit framing
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -203,6 +202,5 @@ module crossbar
       end
     end
   end
-`endif
 
 endmodule

@@ -120,6 +120,7 @@ module ingress_manager
   logic [3:0]              write_words;
   logic [SLOTS-1:0]        complete;
   logic [SLOTS-1:0]        completed_map;
+  logic                    write_final;
 
   // Credits
   logic [COUNT_BITS-1:0]   outstanding;
@@ -209,8 +210,8 @@ module ingress_manager
 
   // Take, release and discard slots
   assign taken_map = lowest_free & {SLOTS{stored_start}};
-  assign released_map = SLOTS'(release_valid) << release_slot;
-  assign discarded_map = SLOTS'(discard) << discard_slot;
+  assign released_map = release_valid ? SLOTS'(1) << release_slot : '0;
+  assign discarded_map = discard ? SLOTS'(1) << discard_slot : '0;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -310,8 +311,8 @@ module ingress_manager
   );
 
   // Track written words
-  assign completed_map = SLOTS'(write_go & (write_address[WORD_BITS-1:0] == LAST_WORD))
-                       << write_address[ADDRESS_BITS-1:WORD_BITS];
+  assign write_final = write_go & (write_address[WORD_BITS-1:0] == LAST_WORD);
+  assign completed_map = write_final ? SLOTS'(1) << write_address[ADDRESS_BITS-1:WORD_BITS] : '0;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin

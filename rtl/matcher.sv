@@ -231,7 +231,6 @@ module matcher
   // request_seen covers clearing them when the last request drops.
   assign active = rst_q | any_request | request_seen | (|pend_ing) | (|pend_egr) | (|accept_valid) | (|conn_valid);
 
-`ifndef SYNTHESIS
   // Check that no port gets a second pending connection
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -245,6 +244,5 @@ module matcher
         else $error("matcher: connection to an egress that is already pending");
     end
   end
-`endif
 
 endmodule
