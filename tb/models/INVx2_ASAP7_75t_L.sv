@@ -1,0 +1,10 @@
+// Behavioural model of INVx2_ASAP7_75t_L
+
+module INVx2_ASAP7_75t_L (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule

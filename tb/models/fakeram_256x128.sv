@@ -1,0 +1,32 @@
+// Behavioural model of fakeram_256x128
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // A write replaces the word and the read port shows the old word. An
+  // unknown address or write enable spoils the whole array, as in the macro.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ($isunknown({we_in, addr_in})) begin
+        for (int word = 0; word < 256; word++)
+          mem[word] <= 'x;
+        rd_out <= 'x;
+      end else begin
+        if (we_in)
+          mem[addr_in] <= wd_in;
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
