@@ -1,0 +1,868 @@
+=========================
+Raisin-VOQ Specification
+=========================
+
+Raisin-VOQ is the virtual-output-queue buffer and 8x8 crossbar of an eight-port
+CXL fabric switch. Each port runs at x4 and 32 GT/s and carries 256-byte flits
+with port-based routing, which the block sees as sixteen 128-bit beats, one beat
+per cycle each way. Flits from the eight ingress ports are stored in SRAM beside
+their port, queued by egress port and ordering class, matched to egress ports by
+an iterative round-robin matcher, and moved through a registered 128-bit
+crossbar into eight egress queues built from flip-flops. The block is
+implemented in ASAP7 at a 1.1 GHz core clock as one flat level, ``raisin_voq``,
+of about 85,000 placed cells and 16 SRAM macros.
+
+What you see at the ports and registers, with its cycle rules, is given in the
+document Raisin-VOQ Interface. Cycle numbers here follow its section Cycle
+convention.
+
+
+Sizes and parameters
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_PORTS``
+     - 8
+     - ingress and egress ports
+   * - ``BEATS_PER_FLIT``
+     - 16
+     - 256 bytes in beats of 128 bits
+   * - ``SLOTS``
+     - 32
+     - flit slots of each ingress port (8 KB)
+   * - ``NUM_CLASSES``
+     - 3
+     - posted (0), non-posted (1), completion (2)
+   * - ``OQ_DEPTH``
+     - 2 to 9
+     - egress queue depth in beats, the sizing parameter (section Sizing)
+
+
+Units
+=====
+
+Every unit is one module in one file. SRAM macros, clock gates, clock
+multiplexers and synchronizers sit behind the wrappers ``sram_256x128``,
+``clock_gate``, ``clock_mux``, ``sync_bit`` and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 18 54
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``ingress_manager``
+     - 8
+     - gate ``ing[i]``
+     - input and transport registers, beat pairing, two SRAM macros, slot free
+       list, 24 VOQs, completion ordering, read engine, credits, discards
+   * - ``matcher``
+     - 1
+     - gate ``mx``
+     - request-grant-accept round robin, one iteration per cycle
+   * - ``crossbar``
+     - 1
+     - gate ``mx``
+     - 8x8 of 128 bits with a current and a next source for each egress
+   * - ``egress_queue``
+     - 8
+     - gate ``egr[j]``
+     - ``OQ_DEPTH``-beat queue with bypass, pause handling, output register,
+       ``egr_up``
+   * - ``reg_block``
+     - 1
+     - cfg_clk, ungated
+     - AXI4-Lite slave, enables, credit limits, counters
+   * - ``clock_root``
+     - 1
+     - both
+     - test clock multiplexers, the 17 regional gates, reset synchronizers,
+       ungated copies of enables, limits and pause
+
+The top level instantiates them as ``g_port[p].u_ingress``,
+``g_port[p].u_egress``, ``u_matcher``, ``u_crossbar``, ``u_reg_block`` and
+``u_clock_root``. The flow scripts find macros, gates and muxes by these names.
+
+
+Flit path
+=========
+
+Ingress manager
+---------------
+
+Each beat is captured in an input register in the west strip and carried to its
+port's SRAM column by a transport register. Beats are paired into 256-bit words
+(beats 2k and 2k+1 form word k). The even beat is held one cycle, and the word
+is complete when the odd beat reaches the transport register. The two macros of
+a port form one word, ``u_sram_lo`` holding bits 127 to 0 (even beats) and
+``u_sram_hi`` bits 255 to 128 (odd beats), at address ``slot * 8 + word``.
+
+Each ingress manager alternates write and read cycles on its macros, so the
+single port of a macro is never asked for both. A phase bit, reset to 0 and
+toggled on each clock of the region, marks write cycles (0) and read cycles
+(1). A word is written in the first write cycle after it is complete. A write
+staging register holds it when it completes in a read cycle. Words complete at
+most every second cycle, so one staging register is enough.
+
+A slot is taken by the flit's beat 0 and returned to the free list when the
+flit's last word has been read or the flit is discarded. The flit is linked
+into VOQ (egress, class) when word 0 is written, so it can be matched before its
+last beat arrives (cut-through). A flit that arrives with class 3 is stored as
+non-posted.
+
+The read engine serves one running flit at a time. It reads word k in a read
+cycle only after word k has been written, so a flit behind a slow sender leaves
+with gaps. The macro's read data is valid for one cycle only, so the engine
+passes bits 127 to 0 on at once and holds bits 255 to 128 for the next cycle.
+Beats wait in a small buffer and are loaded into the crossbar input register
+(``xi_valid``, ``xi_data``, ``xi_sof``, ``xi_last``, ``xi_class``,
+``xi_egress``). That register is taken when the crossbar raises ``xi_taken``
+and can be loaded again in the same cycle. A read is issued only when the buffer
+has room, judged from registered state. No beat is lost or repeated.
+
+The ``sram_256x128`` wrapper comes with a simulation model written for the
+project, in which a write replaces the word and read data is valid for one
+cycle after the read. The kit's model ORs new data into the old word and cannot
+be used.
+
+Completion ordering
+-------------------
+
+A completion is held behind every posted flit from the same ingress port to the
+same egress port that arrived before it. Each ingress manager keeps, for each
+egress, 7-bit counts of posted flits enqueued and dequeued. A completion records
+the enqueue count when it is linked, and it is eligible when
+
+   (dequeue count - record) mod 128 < 64
+
+so the compare is signed. A posted flit that is discarded counts as dequeued.
+The record is at most 32 ahead of the dequeue count, because only 32 flits can
+be held, and at most about 32 behind it, so the signed difference never wraps.
+An equality test would stall a completion when a later posted flit overtakes
+it, and an unsigned compare would fail at wrap. Posted and non-posted flits wait
+behind no other class.
+
+The ingress manager registers its requests, one bit per egress, set when that
+egress is enabled and some class head for it is eligible. When the matcher
+accepts egress e, the ingress picks a class at the next edge, round robin
+among the eligible heads for e with one pointer per egress, dequeues that head
+and makes it its pending flit. A pending flit is never discarded. When the
+running flit's last read is issued, or the engine is idle, the pending flit
+becomes the running flit and ``pend_started`` pulses.
+
+Crossbar
+--------
+
+For each egress e the crossbar keeps a current source (``cur_src``,
+``cur_valid``) and a next source (``nxt_src``, ``nxt_valid``). A connection from
+the matcher becomes current at once if there is no current source, and
+otherwise next. The crossbar output register of e loads the beat in the input
+register of its current source when that beat is valid, addressed to e, and
+``hold[e]`` is low, and it then raises ``xi_taken`` for that ingress. When it
+takes a beat marked last, next becomes current. ``egr_switched[e]`` pulses
+whenever a connection becomes current, both at once and after a last beat, and
+clears the matcher's pending connection for e.
+
+``egr_can_match[e]`` is set when there is no next source and either no current
+source or a current flit with at most 8 beats left and ``hold[e]`` low. A
+connection stalled by a full egress queue is therefore never near its end.
+
+The 1,024 bits of the eight input registers run west to east through the
+band, and the output multiplexers sit at the east side of the band next to the
+egress queues.
+
+Egress queue
+------------
+
+Each egress queue is a FIFO of ``OQ_DEPTH`` beats in flops, in front of the
+output register that drives ``egr_valid``, ``egr_sof``, ``egr_class`` and
+``egr_data``. A beat from the crossbar bypasses the empty FIFO into the output
+register. The output register loads a beat at edge t+1 only if the
+``egr_pause`` pin is low in cycle t. The pin is read combinationally there
+because a register on the gated clock could be left holding a 1 while the gate
+is closed.
+
+``hold[j]`` is a register that stops the crossbar for egress j. During a pause
+it rises at the edge at which the FIFO fills, and the beat that the crossbar
+loads at that same edge waits in the crossbar output register. It falls at the
+first edge without a pause, so it stays low at full rate at any depth from 2,
+and the FIFO cannot overflow. During a pause the FIFO fills, the crossbar
+connection stalls, and so does the read engine behind it, after 2 beats with
+``OQ_DEPTH`` of 2 and after 9 with 9.
+
+``egr_up`` follows the rule in Raisin-VOQ Interface, section Egress ports. It
+uses the pending connection from the matcher, the current and next sources from
+the crossbar, the crossbar output register and the FIFO. ``tx_event`` is a
+pulse two cycles long when beat 15 is on the pins.
+
+Uncontended latency
+-------------------
+
+The table follows the first beat of a flit through an idle block, with the
+sender sending its beats back to back. Each row is one register edge, and the
+latency is the cycle of the first beat out minus the cycle of the first beat in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - Stage
+     - Cycles
+     - Edge, example
+   * - input register at the west edge
+     - 1
+     - 1
+   * - transport register
+     - 1
+     - 2
+   * - wait for beat 1, word 0 complete
+     - 1
+     - 3
+   * - wait for a write cycle
+     - 0 to 1
+     -
+   * - word 0 written, flit linked, request registered
+     - 1
+     - 4
+   * - match iterations
+     - 3
+     - 7
+   * - pending flit
+     - 1
+     - 8
+   * - wait for a read cycle
+     - 0 to 1
+     -
+   * - SRAM read
+     - 1
+     - 9
+   * - crossbar input register
+     - 1
+     - 10
+   * - crossbar output register
+     - 1
+     - 11
+   * - egress output register, through the empty queue
+     - 1
+     - 12
+   * - total, first beat in to first beat out
+     - 12 to 14
+     - 12
+
+The example column has beat 0 on the pins in cycle 0 and cycle 3 a write
+cycle. Three matcher cycles are a budget. A request that meets no other request
+is accepted in the first iteration that sees it, so the latency run can measure
+up to two cycles less. The write and read phases alternate, so with an odd
+number of matcher cycles the read wait is 0. The total is within the 15 cycles
+required. Two features keep it there: a new request joins the next iteration
+rather than the next round, and an empty egress queue is bypassed.
+
+
+Matcher
+=======
+
+The matcher runs one request-grant-accept iteration in each cycle. An
+iteration counter steps through 0, 1 and 2, and the three iterations form a
+round. The counter restarts at 0 in any cycle in which no request stands.
+
+In each iteration:
+
+* Ingress i takes part when its registered ``can_match`` is set and the
+  matcher holds no pending connection for it. ``can_match`` is set when the
+  ingress has no pending flit and its read engine is idle, or has at most 8
+  beats of its running flit left to load into the crossbar input register and
+  is not stalled.
+* Egress e takes part when it is enabled, not paused (``egr_pause_q``), its
+  ``egr_can_match`` is set, and the matcher holds no pending connection for it.
+* Each egress that takes part grants, among the ingress ports that take part
+  and request it, the one nearest at or after its grant pointer.
+* Each ingress with grants accepts the egress nearest at or after its accept
+  pointer.
+* Accepted pairs are registered at the end of the iteration, as
+  ``accept_valid`` and ``accept_egress`` to the ingress and ``conn_valid`` and
+  ``conn_ingress`` to the crossbar, at the same edge. Both ports then hold a
+  pending connection and take part in no further iteration.
+* Only accepts in iteration 0 move pointers, as in iSLIP. The grant pointer of
+  the egress moves to one past the accepted ingress, and the accept pointer of
+  the ingress to one past the accepted egress.
+
+The pending connection of an ingress is cleared by its ``pend_started``, and
+that of an egress by ``egr_switched``. Each port therefore holds at most one
+pending connection, and a granted connection moves one whole flit before it is
+released. A request registered at edge t is seen by the iteration in cycle t, so
+a new request joins the next iteration.
+
+Anti-starvation. For each ingress and egress pair the matcher counts the
+cycles in which the request stands while the egress is enabled and not paused.
+The count restarts when the request is accepted or drops, and is held at 0
+while the egress is paused or disabled. When a count reaches 1,024 the ingress
+holds out for that egress. It withdraws its requests to every other egress, so
+that no egress wastes a grant on it, until the request is accepted or its count
+restarts. An ingress whose counts have reached 1,024 for several egress ports
+requests all of them and accepts among them by round robin. At full load a
+request waits about eight flit times (128 cycles), far below the threshold, so
+the hold does not cost throughput, and a paused egress cannot hold an ingress
+back from other egress ports.
+
+
+Credits, enables and discards
+=============================
+
+Each ingress manager keeps a count of credits outstanding at the sender,
+raised by each credit returned and lowered by each flit started, and not
+below 0. It returns a credit, at most one per cycle, while ``ing_up`` is high
+and the count is below both the credit limit and the number of free slots. The
+count is 0 while ``ing_up`` is low. This one rule covers the first credits after
+``ing_up`` rises, slots still full when a port is enabled again, and a limit
+changed while traffic flows. The exact rule is in Raisin-VOQ Interface, section
+Credits.
+
+``ing_up`` and ``egr_up`` follow the enable bits as seen by the core, with
+``ing_up`` changing only at a flit boundary. A disabled ingress port still
+delivers the flits that it holds. A disabled egress joins no new match, but the
+flits already granted to it are delivered in full.
+
+For each egress e that is disabled, each ingress manager discards the heads of
+its VOQs for e once they are fully received, in any class order, and frees
+their slots. It makes at most one discard every two cycles, and none in a cycle
+in which it processes an accept. Each discard raises ``disc_event`` for two
+cycles with the egress number on ``disc_egress``, so each one is seen by exactly
+one cfg_clk edge. The register block adds, for each egress, the number of
+ingress ports reporting a discard for it at that edge.
+
+``rx_event`` is a pulse two cycles long when beat 15 of a stored flit is
+received.
+
+
+Register block
+==============
+
+The register block is an AXI4-Lite slave on the ungated cfg_clk branch. It holds
+``PORT_ENABLE``, the eight credit limits and the 24 counters, and it reads
+``ing_up`` and ``egr_up`` for ``PORT_STATUS``. The map and the handshake rules
+are in Raisin-VOQ Interface, section Registers. The counters live in cfg_clk and
+add the event pulses sampled at each cfg_clk edge.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Period
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - 0.909 ns
+     - 1.1 GHz
+     - chip PLL
+   * - ``cfg_clk``
+     - 1.818 ns
+     - 550 MHz
+     - same PLL, rising edges aligned with every second core_clk edge
+   * - ``scan_clk``
+     - 10 ns
+     - 100 MHz
+     - test controller, asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk and cfg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk drives all flops through both clock muxes, and the regional
+       gates are held open
+
+No other combination of ``test_mode`` and ``scan_en`` is supported.
+
+Clock root
+----------
+
+``clock_root`` sits at the top of the band, below the clock pins. Each of
+core_clk and cfg_clk passes a clock mux (``u_mux_core``, ``u_mux_cfg``) that
+selects scan_clk while ``test_mode`` is 1. The muxes are built from kit cells
+inside the ``clock_mux`` wrapper, so that synthesis keeps one known arc per
+clock. The muxed core clock feeds a trunk to 17 regional gates, placed as a
+cluster beside the root. Each gate is an ASAP7 integrated clock gate with its
+test enable tied to ``scan_en``. Finer gates inferred by synthesis may sit below
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Gate
+     - Region
+     - Enable
+   * - ``ing[i]``, 8
+     - ingress manager i and its two macros
+     - ``ing_valid[i]`` from the pin, or ``ing_active[i]``, or ``core_rst``
+   * - ``egr[j]``, 8
+     - egress queue j
+     - ``egr_active[j]`` or ``core_rst``
+   * - ``mx``, 1
+     - matcher and crossbar
+     - ``mx_active`` or ``core_rst``
+
+The pin is in the ingress enable so that the gate opens for the edge that
+samples a first beat. The active terms are set while the region has work or
+drives a one:
+
+* ``ing_active[i]``: a valid or pulse flop is set (input, transport, pairing,
+  staging, read buffer, crossbar input register, ``ing_credit``, ``rx_event``,
+  ``disc_event``), a slot is in use, a flit is partly received, a credit is due,
+  ``ing_up`` differs from its enable, or the unit's reset register is set.
+* ``egr_active[j]``: a connection to j is pending or current, the crossbar
+  output register holds a beat for j, the FIFO is not empty, ``egr_valid`` or
+  ``tx_event`` is set, ``egr_up`` differs from its enable, or the reset
+  register is set. ``hold`` is set only while the FIFO holds beats, so it
+  cannot be left set behind a closed gate.
+* ``mx_active``: any request stands, any connection is pending or current, or a
+  valid flop of the matcher or crossbar is set (accepts, connections, crossbar
+  output registers), or a reset register is set.
+
+All valid and pulse flops of a region are part of its enable, so a gate cannot
+close while its region still drives a one. Otherwise a credit, an egress beat
+or a counter event would repeat for as long as the gate stayed closed. With
+all ports up and no flits, all 17 gates close once the credits have been
+returned, which is what the idle power budget of 15% of full load relies on.
+
+Ungated branch
+--------------
+
+A short ungated branch of the muxed core clock, built to the regional insertion
+delay, clocks the core reset synchronizer and single registered copies of
+``PORT_ENABLE`` (``port_enable_core``), the credit limits
+(``credit_limit_core``) and the ``egr_pause`` pins (``egr_pause_q``). These
+flops sit beside the root. A closed region would miss a change of these
+signals, so the units compare the ungated copies against their state to
+open their gates, and the matcher reads ``egr_pause_q``. Each unit registers
+``core_rst`` into a reset register on its gated clock.
+
+Crossings
+---------
+
+core_clk and cfg_clk come from one PLL with aligned edges, so their crossings
+are timed paths with no synchronizers and no false paths. The register block's
+enables and limits are captured by the ungated copies one core_clk edge after a
+write takes effect. In the other direction the cfg_clk flops sample the event
+pulses, the discard egress numbers, ``ing_up`` and ``egr_up``. Each event pulse
+lasts two core_clk cycles, so exactly one cfg_clk edge samples it. Only the
+reset inputs and scan_clk are asynchronous.
+
+Gate enable budget
+------------------
+
+The regional gates are clocked 200 ps to 250 ps ahead of the leaf flops, and
+the ICG needs about 52 ps of setup at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Enable source
+     - Budget
+     - Derivation
+   * - leaf flop
+     - 577 ps
+     - 909 - 250 - 52 - 30 (setup uncertainty), less clock-to-output
+   * - ``ing_valid`` pin
+     - 162 ps
+     - 909 - 410 (input delay) - 250 - 52 - 30 - 5 (OCV on the trunk)
+
+Both budgets count from the mean leaf clock. The ``ing_valid`` path is the
+tightest in the block. Its enable is one OR gate deep, its pins sit at the
+point of the west edge nearest the root, and the path is buffered along the top
+of the band.
+
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a
+two-flop ``reset_sync`` on the ungated branch of its clock, after which all
+flops reset synchronously. No flop has an asynchronous reset, because no
+ASAP7 scan flop has one. While the core reset is active all regional gates
+are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - State
+     - Core reset alone
+     - cfg reset alone
+   * - slots, VOQs, queues, partial flits
+     - emptied, partial flits dropped
+     - kept, then handled as for a disable of all ports
+   * - ``ing_up``, ``egr_up``, ``ing_credit``, ``egr_valid``
+     - low
+     - ports go down by the disable rules
+   * - matcher pointers and hold counts, crossbar sources
+     - cleared
+     - kept
+   * - credits outstanding
+     - 0
+     - 0 once ``ing_up`` falls
+   * - ``PORT_ENABLE``, credit limits, counters
+     - kept
+     - reset values (0, 32, 0)
+   * - AXI4-Lite state
+     - kept, port keeps working
+     - idle
+   * - SRAM contents
+     - kept but unreachable
+     - kept
+
+A cfg reset disables all ports, so flits held for any egress that was not
+granted are discarded and counted once the reset has ended. Counter events
+during the cfg reset are not counted. Counter events in the two core cycles
+before the core flops are reset may be lost.
+
+Both resets together clear both columns. They may be released in either order.
+All ports stay down until ``PORT_ENABLE`` is written. If cfg_rst_n is released
+first, you can write ``PORT_ENABLE`` while the core is still in reset, and the
+ports come up when the core reset ends.
+
+Minimum lengths
+---------------
+
+The lengths count from the first edge of the domain's clock that samples the
+low level, and both clocks must run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Step
+     - core_clk edge
+     - cfg_clk edge
+   * - synchronizer output asserted (one more if its first stage resolves late)
+     - 2
+     - 2
+   * - regional gates open, unit reset registers set
+     - 3
+     -
+   * - all flops in reset, outputs low
+     - 4
+     - 3
+   * - worst case, with the late synchronizer
+     - 5
+     - 4
+
+A core reset must reach all flops and leave ``ing_up`` low long enough for the
+sender to drop its credits. A cfg reset must reach all flops, abandon any AXI
+transfer under way, and be seen by the core's copy of ``PORT_ENABLE``. The
+minimum lengths are set well above these steps:
+
+* ``core_rst_n``: 16 core_clk cycles. ``ing_up`` is then low for at least 15
+  cycles.
+* ``cfg_rst_n``: 8 cfg_clk cycles, twice the four edges needed.
+
+Release takes two edges through the synchronizer and one through the unit reset
+registers. Raisin-VOQ Interface, section Resets, gives the first cycle in which
+each port accepts a transfer.
+
+
+Floorplan
+=========
+
+The core is sized from the first synthesis for a starting utilization of 63%,
+with cells and macros counted over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - macro ``fakeram_256x128``
+     - 16.72 um x 84.0 um, pins on the west edge on M4, blockage on M1 to M4
+   * - 16 macros
+     - 16 x 16.72 x 84.0 = 22,472 um2
+   * - standard cells, first estimate
+     - about 15,000 um2
+   * - area at 63%
+     - (22,472 + 15,000) / 0.63 = 59,480 um2
+   * - width
+     - 20 (west strip) + 4 x (2 x 16.72 + 8) (column pairs) + 64 (east strip)
+       = 249.8 um
+   * - height
+     - 84 (north row) + 72 (band) + 84 (south row) = 240 um
+   * - die
+     - 249.8 um x 240 um = 59,950 um2, 62.5% utilization, aspect 1.04
+
+Macros
+------
+
+The macros form eight columns, one per ingress port, each with one macro flush
+with the north edge (word bits 127 to 0) and one flush with the south edge (bits
+255 to 128). Columns are paired face to face around an 8 um channel that holds
+both columns' pins, and the four pairs abut one another, ports 0 and 1
+westmost. Each macro is turned so that its clock pin is next to the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 26 26
+
+   * - Pair
+     - Port
+     - x of west side (um)
+     - North macro
+     - South macro
+   * - 0
+     - 0
+     - 20.00
+     - R180
+     - MY
+   * - 0
+     - 1
+     - 44.72
+     - MX
+     - R0
+   * - 1
+     - 2
+     - 61.44
+     - R180
+     - MY
+   * - 1
+     - 3
+     - 86.16
+     - MX
+     - R0
+   * - 2
+     - 4
+     - 102.88
+     - R180
+     - MY
+   * - 2
+     - 5
+     - 127.60
+     - MX
+     - R0
+   * - 3
+     - 6
+     - 144.32
+     - R180
+     - MY
+   * - 3
+     - 7
+     - 169.04
+     - MX
+     - R0
+
+The north macros span y 156 um to 240 um and the south macros y 0 to 84 um.
+The macros end at x 185.76 um, and the east strip fills the 64 um to the east
+edge.
+
+Regions
+-------
+
+The west strip, 20 um wide, holds the ingress input registers. The east strip,
+64 um wide, holds the egress queues, which at depth 8 take about 7,400 um2, or
+48% of it. The band between the macro rows, 72 um tall, holds each ingress
+manager beside its column, the matcher at the center, the crossbar with its
+output multiplexers at the east side, ``clock_root`` at the top center below
+the clock pins, and ``reg_block`` at the bottom center below the matcher. The
+1,024 crossbar bits need 1,024 horizontal tracks across the band, which offers
+1,500 on M4 and 1,125 on M6.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement
+   * - north
+     - ``core_clk``, ``cfg_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - M5, M7
+     - center, over the channel of pair 2 (x 119.6 um to 127.6 um)
+   * - west
+     - ingress, 8 x 137 = 1,096
+     - M4, M6
+     - port 0 northmost
+   * - east
+     - egress, 8 x 134 = 1,072
+     - M4, M6
+     - port 0 northmost
+   * - south
+     - AXI4-Lite (106) and test (34)
+     - M5, M7
+     - near the center, below ``reg_block``
+
+The eight ``ing_valid`` pins are grouped on the west edge level with the top of
+the band, the point of the edge nearest the clock root, about 124 um away.
+Pins over a macro row use M5 or M7, and signals may cross the macros on M5 to
+M7, because the macros block M1 to M4 only. Signals route on M1 to M7.
+
+
+Clock tree
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Item
+     - Target
+     - Plan
+   * - trunk, root to each regional gate
+     - at most 150 ps
+     - about 100 ps
+   * - regional gates against each other
+     - within 20 ps
+     - by the trunk's placement
+   * - regional gate to mean leaf
+     - at most 250 ps
+     - 200 ps to 250 ps
+   * - insertion delay, core_clk and cfg_clk
+     - at most 380 ps
+     - about 340 ps
+   * - skew on each clock, crossing registers included
+     - at most 60 ps
+     - 40 ps
+
+The trunk runs from the pins down the channel of pair 2 to the root and is
+built by script from placed buffers. Each gated net gets a separate tree, hauled
+to its region on wide M7 before it branches. The regional trees are then
+balanced to one insertion delay, and the cfg_clk tree and the ungated core
+branch are built to that same delay, so that the crossing registers meet the
+skew target. The project's clock report gives trunk arrival at each gate and
+insertion delay and skew per region, at each corner.
+
+
+Power grid
+==========
+
+The grid uses the M1 and M2 cell rails, M5 and M6 straps across the whole core
+(over the macros too, where M5 reaches their M4 supply pins), and M8 and M9
+straps that are the block's supply pins. Static IR drop is at most 3% of each
+rail (21 mV at the nominal 0.7 V), with 4 mW for each SRAM macro, about 5.7 mA
+each and 91 mA for the 16. The block is one level, so it takes the whole 3%,
+from the M8 and M9 pins to each cell and macro. Figures that rest on the
+macro's abstract model are estimates.
+
+
+Cell mix
+========
+
+Synthesis maps to LVT cells, and timing repair may use SLVT cells for at most
+32% of all cells. LVT is unrestricted.
+
+
+Scan
+====
+
+After the floorplan all flops are swapped for ASAP7 scan flops (``SDFH``,
+which have output QN only), and after global placement the flops are stitched by
+location into 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold
+the core_clk flops, gated and ungated, and chain 15 holds the cfg_clk flops.
+Chains are balanced in length within each domain. No chain ends on a
+synchronizer's first stage. The macros are not in the chains. In the RTL the
+scan ports exist, ``scan_in`` is unread and ``scan_out`` is tied low.
+
+
+Sizing
+======
+
+``OQ_DEPTH`` sets the size of the block. It is chosen after the first synthesis
+to bring the placed cells nearest 85,000, within 2 to 9. Depth 2 takes about a
+third off the cells but stalls the crossbar after two beats of an egress pause.
+If depth 9 is still short, the planned size is corrected and nothing is padded.
+One flat level fits the sign-off machine, which holds about 110,000 synthesized
+cells in one level on ASAP7.
+
+``OQ_DEPTH`` is 8, the planned value, until the first synthesis sets it.
+
+
+Verification
+============
+
+The testbench is self-checking and compares each egress flit with the
+reference model. It is written from this specification and Raisin-VOQ
+Interface. Its assertions check that each credit pulse, egress beat and counter
+event occurs once per flit, that no port holds two pending connections, that
+the credits at each sender stay within the free slots and the limit, and that no
+beat appears while ``egr_up`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - test=workload
+     - all ports at full rate with all classes, slot reuse, prints
+       ``FIGURE cycles_per_flit`` and gives the full-load activity
+   * - test=latency
+     - one flit at a time through an idle block, each ingress to each egress,
+       in both write phases, prints ``FIGURE latency_cycles``
+   * - test=idle
+     - all ports up and no flits, gives the idle activity
+   * - test=pause
+     - long pauses under load, other ports checked at full rate, also run at
+       ``OQ_DEPTH`` 2 and 9
+   * - test=ordering
+     - mixed classes, more than 128 posted flits between completions on one
+       pair
+   * - test=enables
+     - each side disabled and enabled in each cycle of a flit and around a
+       grant, enable with full slots, limit changes both ways, a busy egress
+       disabled
+   * - test=matcher
+     - several idle ingress ports queued for one busy egress, pairs ending in
+       step against a third port, anti-starvation with a paused egress
+   * - test=reset_core
+     - core reset alone at its minimum length in mid-traffic, from a random
+       start state and in each cycle of a counter event crossing to cfg_clk,
+       then an access in the first cycle allowed
+   * - test=reset_cfg
+     - cfg reset alone at its minimum length in mid-traffic, from a random
+       start state and in each cycle of a register write crossing to core_clk,
+       then an AXI access in the first cycle allowed
+   * - test=reset_both
+     - both resets together at their minimum lengths, released in either order,
+       from a random start state and in each cycle of a crossing
+   * - test=axi
+     - register map, byte strobes, limit writes out of range, read and write in
+       one cycle, counter read as it increments
+   * - test=pause_edge
+     - pause in the cycle of a last beat with an empty queue, single-cycle
+       pauses, a pause in each cycle of a flit
+
+In test=matcher, each flit must leave within 2,048 cycles of its first beat.
+A short four-state simulation checks that no control output is unknown after
+reset.
+
+Formal models
+-------------
+
+The ordering and credit rules are model-checked in Murphi at two ingress and two
+egress ports, before the ingress manager and matcher RTL. The models, what they
+found and what they leave out are described in the document Protocol models.
