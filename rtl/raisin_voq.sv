@@ -3,7 +3,7 @@
 module raisin_voq
   import raisin_voq_pkg::*;
 #(
-  parameter int OQ_DEPTH = 8
+  parameter int OQ_DEPTH = 2
 ) (
   // Clocks and resets
   input  logic                                     core_clk,

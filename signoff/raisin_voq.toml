@@ -17,6 +17,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in functional mode carry no chain data and keep the flit budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Functional ports while the chains shift are held by the test controller
+[[timing.port]]
+name = ["ing_*", "egr_*", "s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
