@@ -13,8 +13,11 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: help ci check-function check-early check-floorplan signoff
+
+CI_STEPS := check-function place check-early check-floorplan checks check-cases equiv
 
 help:
 	@echo "make ci          the landing checks (README)"
@@ -23,9 +26,19 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then sign-off"
 
-# Check the bench, the design and the lock
+# Run every landing check, and count them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Check the lock, the design, the bench, its coverage and its mutants
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def
