@@ -71,6 +71,7 @@ package raisin_voq_ref_pkg;
     int egress;
     int flit_class;
     bit force_start;
+    flit_record started;
   endclass
 
   class request_fifo;

@@ -8,8 +8,11 @@ module raisin_voq_tb;
 
   localparam int MAX_ERRORS = 5;
   localparam longint STALL_LIMIT = 4000;
-  localparam longint CYCLE_LIMIT = 40000;
+  localparam longint CYCLE_LIMIT = 80000;
   localparam int PERMUTATIONS = 64;
+  localparam int HOLD_CYCLES = 1024;
+  localparam int HOLD_SERVED = 1300;
+  localparam int FLIT_BOUND = 2048;
 
   // Clocks and resets
   logic core_clk;
@@ -95,6 +98,15 @@ module raisin_voq_tb;
   int class_weight[4];
   int permutation[PERMUTATIONS][NUM_PORTS];
   int permutation_block;
+
+  // Lanes of the DR3 pattern, in which A streams to Y, B streams to X and A holds a flit for X
+  int lane_count;
+  int lane_a[NUM_PORTS / 2];
+  int lane_b[NUM_PORTS / 2];
+  int lane_x[NUM_PORTS / 2];
+  int lane_y[NUM_PORTS / 2];
+  int shortest_hold;
+  int longest_hold;
 
   // Egress pause
   int pause_mode[NUM_PORTS];
@@ -267,6 +279,8 @@ module raisin_voq_tb;
     end
     sender_flit[port] = model.new_flit(port, egress, flit_class, force_start);
     sender_beat[port] = 0;
+    if (from_spec)
+      request.started = sender_flit[port];
   endfunction
 
   task automatic drive_ingress();
@@ -634,15 +648,44 @@ module raisin_voq_tb;
     end
   endfunction
 
-  function automatic void send(int port, int egress, int flit_class, bit force_start = 1'b0);
+  // Queue a flit and return its request, which names the flit once it starts
+  function automatic flit_request queue_flit(int port, int egress, int flit_class, bit force_start = 1'b0);
     request_fifo fifo;
     flit_request request;
     request = new;
     request.egress = egress;
     request.flit_class = flit_class;
     request.force_start = force_start;
+    request.started = null;
     fifo = requests[port];
     fifo.items.push_back(request);
+    return request;
+  endfunction
+
+  function automatic void send(int port, int egress, int flit_class, bit force_start = 1'b0);
+    void'(queue_flit(port, egress, flit_class, force_start));
+  endfunction
+
+  // Send flits from one ingress to one egress at full rate
+  function automatic void stream(int port, int egress);
+    auto_on[port] = 1'b1;
+    auto_mode[port] = 2;
+    auto_fixed[port] = egress;
+    auto_left[port] = -1;
+    gap_percent[port] = 0;
+    idle_percent[port] = 0;
+  endfunction
+
+  function automatic void hold_pause(int egress, bit level);
+    pause_mode[egress] = 1;
+    pause_level[egress] = level;
+  endfunction
+
+  // Cycles from beat 0 in to beat 0 out of a queued flit, -1 while it waits
+  function automatic int flit_wait(flit_request request);
+    if (request.started == null || !request.started.delivered)
+      return -1;
+    return int'(request.started.sof_cycle - request.started.start_cycle);
   endfunction
 
   function automatic int queued(int port);
@@ -892,6 +935,93 @@ module raisin_voq_tb;
       progress("first access after cfg reset: AW, W and AR handshakes at the fourth cfg_clk edge");
   endtask
 
+  // Play the DR3 pattern on every lane and time A's flit for X
+  // Y is released 8 cycles before X, so A and Y always enter the matcher while X is mid-flit, and A's
+  // request to X is refused until its hold is due. A's flit must then leave after the hold threshold and
+  // within a few flit times of it.
+  task automatic run_lanes(string label, bit with_completion = 1'b0);
+    flit_request watched[NUM_PORTS / 2];
+    bit timed[NUM_PORTS / 2];
+    int left;
+
+    // Queue backlogs behind paused egress ports
+    for (int k = 0; k < lane_count; k++) begin
+      hold_pause(lane_x[k], 1'b1);
+      hold_pause(lane_y[k], 1'b1);
+      stream(lane_a[k], lane_y[k]);
+      stream(lane_b[k], lane_x[k]);
+      timed[k] = 1'b0;
+    end
+    wait_cycles(160);
+
+    // Release Y, then X eight cycles later
+    for (int k = 0; k < lane_count; k++)
+      pause_level[lane_y[k]] = 1'b0;
+    wait_cycles(8);
+    for (int k = 0; k < lane_count; k++)
+      pause_level[lane_x[k]] = 1'b0;
+    wait_cycles(96);
+
+    // Give A its flit for X
+    for (int k = 0; k < lane_count; k++) begin
+      watched[k] = queue_flit(lane_a[k], lane_x[k], CLASS_POSTED);
+      if (with_completion)
+        send(lane_a[k], lane_x[k], CLASS_COMPLETION);
+    end
+
+    // Time each flit for X
+    left = lane_count;
+    while (left > 0) begin
+      @(step_done);
+      for (int k = 0; k < lane_count; k++) begin
+        int waited;
+        if (timed[k] || watched[k].started == null)
+          continue;
+        waited = flit_wait(watched[k]);
+        if (waited < 0 && cycle_now - watched[k].started.start_cycle <= longint'(HOLD_SERVED))
+          continue;
+        timed[k] = 1'b1;
+        left--;
+        if (waited < 0) begin
+          model.error($sformatf("%s: flit of ingress %0d for egress %0d still waiting after %0d cycles while ingress %0d streams to egress %0d", label, lane_a[k], lane_x[k], HOLD_SERVED, lane_b[k], lane_x[k]));
+          continue;
+        end
+        if (waited < shortest_hold)
+          shortest_hold = waited;
+        if (waited > longest_hold)
+          longest_hold = waited;
+        if (waited < HOLD_CYCLES)
+          model.error($sformatf("%s: flit of ingress %0d for egress %0d left after %0d cycles, before its request had been refused for %0d", label, lane_a[k], lane_x[k], waited, HOLD_CYCLES));
+      end
+    end
+
+    // Stop the lanes and let them drain
+    for (int k = 0; k < lane_count; k++) begin
+      auto_on[lane_a[k]] = 1'b0;
+      auto_on[lane_b[k]] = 1'b0;
+      pause_mode[lane_x[k]] = 0;
+      pause_mode[lane_y[k]] = 0;
+    end
+    left = 0;
+    while (!lanes_drained()) begin
+      @(step_done);
+      if (++left > 3000) begin
+        model.error($sformatf("%s: lanes not drained after 3000 cycles", label));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit lanes_drained();
+    for (int k = 0; k < lane_count; k++) begin
+      if (sender_flit[lane_a[k]] != null || sender_flit[lane_b[k]] != null || queued(lane_a[k]) > 0)
+        return 1'b0;
+      if (model.waiting_for(lane_a[k], lane_x[k]) + model.waiting_for(lane_a[k], lane_y[k]) + model.waiting_for(lane_b[k], lane_x[k]) > 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Runs
 
   task automatic run_workload();
@@ -951,6 +1081,32 @@ module raisin_voq_tb;
       while (model.waiting() > 0 || !model.egress_idle() || !senders_idle())
         @(step_done);
       wait_cycles(8 + n % 3);
+    end
+
+    // Time lone flits after idle times of both parities
+    // The gates of an idle block are closed, so the write phase that a lone flit meets depends on the flits
+    // before it, with a period of at most two, and never on the idle time. A gate left open makes the
+    // latency follow the parity of the idle time instead.
+    progress("latency: lone flits after idle times of both parities");
+    for (int ingress = 0; ingress < NUM_PORTS; ingress++) begin
+      flit_request lone[4];
+      int waited[4];
+      for (int n = 0; n < 4; n++) begin
+        wait_cycles(20 + n);
+        if (n == 3)
+          while ((cycle_now + 1 - lone[1].started.start_cycle) % 2 == 0)
+            @(step_done);
+        lone[n] = queue_flit(ingress, (ingress + 3) % NUM_PORTS, CLASS_POSTED);
+        wait_cycles(1);
+        while (model.waiting() > 0 || !model.egress_idle() || !senders_idle())
+          @(step_done);
+        waited[n] = flit_wait(lone[n]);
+      end
+      progress($sformatf("ingress %0d: lone flits took %0d, %0d, %0d and %0d cycles to their first beat out", ingress, waited[0], waited[1], waited[2], waited[3]));
+      if ((lone[3].started.start_cycle - lone[1].started.start_cycle) % 2 == 0)
+        model.error($sformatf("ingress %0d: lone flits 1 and 3 started an even number of cycles apart", ingress));
+      if (waited[3] != waited[1])
+        model.error($sformatf("ingress %0d: lone flit took %0d cycles after an idle time of the other parity, %0d before, so its write phase ran while the block was idle", ingress, waited[3], waited[1]));
     end
     model.track_latency = 1'b0;
     progress($sformatf("%0d flits, largest first-beat latency %0d cycles", model.latency_count, model.max_latency));
@@ -1042,48 +1198,69 @@ module raisin_voq_tb;
       class_weight[3] = 5;
     end
 
-    // Stream A = 2 to Y = 5 and B = 3 to X = 4, as in DR3
-    auto_on[3] = 1'b1;
-    auto_mode[3] = 2;
-    auto_fixed[3] = 4;
-    auto_on[2] = 1'b1;
-    auto_mode[2] = 2;
-    auto_fixed[2] = 5;
-    model.wait_bound = 1400;
+    // Play DR3 with A = 2, B = 3, X = 4 and Y = 5, A sending a posted flit and a completion to X
+    lane_count = 1;
+    lane_a[0] = 2;
+    lane_b[0] = 3;
+    lane_x[0] = 4;
+    lane_y[0] = 5;
+    shortest_hold = FLIT_BOUND;
+    longest_hold = 0;
+    model.wait_bound = FLIT_BOUND;
     model.wait_mask = 8'b0000_0100;
     for (int trial = 0; trial < 4; trial++) begin
-      int waited;
-
-      // Build a backlog for Y at A, then add flits for X behind it
-      pause_mode[5] = 1;
-      pause_level[5] = 1'b1;
       if (trial == 1) begin
-        pause_mode[1] = 1;
-        pause_level[1] = 1'b1;
+        hold_pause(1, 1'b1);
         progress("ordering: egress 1 paused while flits for it queue");
       end
-      wait_cycles(120 + 4 * trial);
-      pause_mode[5] = 0;
-      send(2, 4, CLASS_POSTED);
-      send(2, 4, CLASS_COMPLETION);
-      progress($sformatf("ordering: ingress 2 streams to egress 5 with a backlog and sends a posted flit and a completion to egress 4, trial %0d", trial));
-      waited = 0;
-      while (queued(2) > 0 || model.waiting_for(2, 4) > 0) begin
-        @(step_done);
-        waited++;
-        if (waited > 2000) begin
-          model.error("ordering: flits of ingress 2 for egress 4 still waiting after 2000 cycles");
-          break;
-        end
-      end
+      progress($sformatf("ordering: ingress 2 streams to egress 5 and sends a posted flit and a completion to egress 4, trial %0d", trial));
+      run_lanes("ordering", 1'b1);
       if (trial == 2)
         pause_mode[1] = 0;
     end
+    progress($sformatf("ordering: posted flits of ingress 2 for egress 4 left %0d to %0d cycles after their first beat", shortest_hold, longest_hold));
     progress($sformatf("ordering: longest wait of ingress 2 flits %0d cycles", model.max_wait));
-    auto_on[2] = 1'b0;
-    auto_on[3] = 1'b0;
     settle_and_check(4000);
     model.wait_bound = 0;
+
+    progress("ordering: a completion ahead of a posted backlog waits for no later posted flit");
+    class_weight[0] = 100;
+    class_weight[1] = 0;
+    class_weight[2] = 0;
+    for (int round = 0; round < 2; round++) begin
+      flit_request first[NUM_PORTS / 2];
+      int ingress[NUM_PORTS / 2];
+      int egress[NUM_PORTS / 2];
+      int longest;
+
+      // Queue a completion, then posted flits that outrun the egress shared with a second port
+      for (int k = 0; k < NUM_PORTS / 2; k++) begin
+        ingress[k] = 2 * k + round;
+        egress[k] = (ingress[k] + 1) % NUM_PORTS;
+        hold_pause(egress[k], 1'b1);
+        first[k] = queue_flit(ingress[k], egress[k], CLASS_COMPLETION);
+        stream(ingress[k], egress[k]);
+        stream(2 * k + 1 - round, egress[k]);
+      end
+      wait_cycles(160);
+      for (int k = 0; k < NUM_PORTS / 2; k++)
+        pause_level[egress[k]] = 1'b0;
+      wait_cycles(600);
+      longest = 0;
+      for (int k = 0; k < NUM_PORTS / 2; k++) begin
+        int waited;
+        waited = flit_wait(first[k]);
+        if (waited > longest)
+          longest = waited;
+        if (waited < 0 || waited > 400)
+          model.error($sformatf("ordering: completion of ingress %0d for egress %0d still waiting after 400 cycles behind posted flits that arrived after it", ingress[k], egress[k]));
+      end
+      progress($sformatf("ordering: completions ahead of posted backlogs left within %0d cycles, round %0d", longest, round));
+      stop_senders();
+      pause_defaults();
+      wait_drain();
+    end
+    settle_and_check();
 
     progress("ordering: all ports, all classes, gaps, pauses and noise");
     noise = 1'b1;
@@ -1251,17 +1428,83 @@ module raisin_voq_tb;
     real figure;
     progress("matcher: idle ingress ports queued for one busy egress");
     bring_up();
-    auto_on[0] = 1'b1;
-    auto_mode[0] = 2;
-    auto_fixed[0] = 3;
-    auto_left[0] = 60;
+    model.wait_bound = FLIT_BOUND;
+    model.wait_mask = '1;
+
+    // Keep ingress 0 backlogged for egress 3 longer than the bound
+    hold_pause(3, 1'b1);
+    stream(0, 3);
+    auto_left[0] = 170;
+    wait_cycles(150);
+    pause_level[3] = 1'b0;
     for (int n = 0; n < 25; n++) begin
       int ingress;
       ingress = 1 + n % 6;
       wait_cycles($urandom_range(20, 1));
       send(ingress, 3, n % 3);
     end
+    while (auto_left[0] != 0)
+      @(step_done);
     settle_and_check();
+    progress($sformatf("matcher: longest wait %0d cycles", model.max_wait));
+
+    progress("matcher: pairs ending in step against a third port, each ingress and egress pair as A and X");
+    shortest_hold = FLIT_BOUND;
+    longest_hold = 0;
+    lane_count = NUM_PORTS / 2;
+    for (int round = 0; round < 2 * NUM_PORTS; round++) begin
+      int half;
+      int shift;
+      half = round / NUM_PORTS;
+      shift = round % NUM_PORTS;
+      for (int k = 0; k < lane_count; k++) begin
+        lane_a[k] = 2 * k + half;
+        lane_b[k] = 2 * k + 1 - half;
+        lane_x[k] = (lane_a[k] + shift) % NUM_PORTS;
+        lane_y[k] = (lane_x[k] + 1) % NUM_PORTS;
+      end
+      run_lanes("matcher");
+    end
+    progress($sformatf("matcher: flits of A for X left %0d to %0d cycles after their first beat", shortest_hold, longest_hold));
+    settle_and_check();
+
+    progress("matcher: a busy egress does not hold back other traffic of an ingress before the hold is due");
+    for (int round = 0; round < NUM_PORTS / 2; round++) begin
+      int ingress[2];
+      int busy[2];
+      int idle[2];
+      longint opened;
+      for (int lane = 0; lane < 2; lane++) begin
+        ingress[lane] = round + 4 * lane;
+        busy[lane] = (ingress[lane] + 5) % NUM_PORTS;
+        idle[lane] = (ingress[lane] + 6) % NUM_PORTS;
+
+        // Stream three other ports into the busy egress
+        for (int n = 1; n <= 3; n++)
+          stream((ingress[lane] + n) % NUM_PORTS, busy[lane]);
+
+        // Queue 20 flits for the busy egress ahead of a stream to the idle one
+        repeat (20) send(ingress[lane], busy[lane], CLASS_POSTED);
+        stream(ingress[lane], idle[lane]);
+      end
+      opened = cycle_now;
+      while (queued(ingress[0]) > 0 || queued(ingress[1]) > 0)
+        @(step_done);
+      wait_cycles(48);
+      start_window();
+      wait_cycles(480);
+      measuring = 1'b0;
+      print_window();
+      for (int lane = 0; lane < 2; lane++) begin
+        progress($sformatf("ingress %0d to idle egress %0d while queued for busy egress %0d: %0d beats in %0d cycles, ending %0d cycles after the first flit for the busy egress was queued", ingress[lane], idle[lane], busy[lane], window_egress[idle[lane]], window_cycles, cycle_now - opened));
+        if (window_egress[idle[lane]] * 2 < window_cycles)
+          model.error($sformatf("ingress %0d sent only %0d beats to idle egress %0d in %0d cycles while its request to busy egress %0d waited less than %0d cycles", ingress[lane], window_egress[idle[lane]], idle[lane], window_cycles, busy[lane], HOLD_CYCLES));
+      end
+      stop_senders();
+      wait_drain();
+    end
+    settle_and_check();
+    model.wait_bound = 0;
 
     progress("matcher: a paused egress does not hold back other traffic of an ingress");
     for (int i = 1; i <= 2; i++) begin
@@ -1293,6 +1536,7 @@ module raisin_voq_tb;
     settle_and_check();
 
     progress("matcher: every ingress backlogged for every egress");
+    model.wait_bound = FLIT_BOUND;
     for (int i = 0; i < NUM_PORTS; i++) begin
       auto_on[i] = 1'b1;
       auto_mode[i] = 0;
@@ -1305,6 +1549,7 @@ module raisin_voq_tb;
     print_window();
     progress($sformatf("uniform backlog: %0.2f cycles per flit at the slowest egress", window_figure('0, '1)));
     settle_and_check();
+    model.wait_bound = 0;
   endtask
 
   task automatic mixed_traffic();
