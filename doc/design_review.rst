@@ -72,7 +72,7 @@ are described in the document Protocol models.
        matching only while enabled and not paused, a stalled connection is
        never near its end, and flits for a disabled egress are discarded and
        counted.
-     - test=pause at ``OQ_DEPTH`` 2 and 9, test=enables
+     - test=pause at the configured ``OQ_DEPTH`` (2), test=enables
    * - DR7
      - P1, C1 and C2 arrive for one egress and both completions record 1. P2 is
        served before C1, so an equality test holds C2 for 128 more posted

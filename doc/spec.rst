@@ -798,7 +798,14 @@ If depth 9 is still short, the planned size is corrected and nothing is padded.
 One flat level fits the sign-off machine, which holds about 110,000 synthesized
 cells in one level on ASAP7.
 
-``OQ_DEPTH`` is 8, the planned value, until the first synthesis sets it.
+The first full synthesis, at the planned depth of 8, gave 121,191 cells and
+32,306 registers, well above the plan. The ingress managers came out larger
+than planned (about 2,400 registers each, for the beat pipeline, the read
+buffer and the slot tables), and every register of a QN-only flop brings an
+inverter. ``OQ_DEPTH`` is therefore 2, the size nearest the plan in the
+accepted range, which gave 105,606 cells and 25,858 registers. The planned
+size of 85,000 placed cells is not reached at any depth, and nothing is
+removed from the function to reach it. The run records give the figures.
 
 
 Verification
@@ -822,22 +829,28 @@ beat appears while ``egr_up`` is low.
        ``FIGURE cycles_per_flit`` and gives the full-load activity
    * - test=latency
      - one flit at a time through an idle block, each ingress to each egress,
-       in both write phases, prints ``FIGURE latency_cycles``
+       and lone flits after idle times of both parities, prints
+       ``FIGURE latency_cycles``. A lone flit always meets the same write
+       phase, because the phase stops while the region's gate is closed, so
+       the figure covers that phase only
    * - test=idle
      - all ports up and no flits, gives the idle activity
    * - test=pause
-     - long pauses under load, other ports checked at full rate, also run at
-       ``OQ_DEPTH`` 2 and 9
+     - long pauses under load, other ports checked at full rate, at the
+       configured ``OQ_DEPTH``
    * - test=ordering
      - mixed classes, more than 128 posted flits between completions on one
-       pair
+       pair, the DR3 pattern with its starved flit bounded, and a completion
+       ahead of a posted backlog
    * - test=enables
      - each side disabled and enabled in each cycle of a flit and around a
        grant, enable with full slots, limit changes both ways, a busy egress
        disabled
    * - test=matcher
      - several idle ingress ports queued for one busy egress, pairs ending in
-       step against a third port, anti-starvation with a paused egress
+       step against a third port on every ingress and egress pair (the starved
+       flit must leave between 1,024 and 1,300 cycles), the second review's
+       case 1 under contention and under a pause
    * - test=reset_core
      - core reset alone at its minimum length in mid-traffic, from a random
        start state and in each cycle of a counter event crossing to cfg_clk,
@@ -856,7 +869,8 @@ beat appears while ``egr_up`` is low.
      - pause in the cycle of a last beat with an empty queue, single-cycle
        pauses, a pause in each cycle of a flit
 
-In test=matcher, each flit must leave within 2,048 cycles of its first beat.
+In test=matcher, each flit must leave within 2,048 cycles of its first beat,
+except flits held behind a paused egress.
 A short four-state simulation checks that no control output is unknown after
 reset.
 
