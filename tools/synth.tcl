@@ -25,7 +25,8 @@ set_dont_touch [get_cells -hierarchical {*u_icg *u_mux *u_select_inv}]
 # ing_valid pin and the activity logic is not folded into it.
 set_dont_touch [get_nets {ing_active* egr_active* mx_active}]
 
-synthesize
+# Keep the inner stages, which guide the equivalence check
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage > $::env(REPORTS_DIR)/synth_cells.rpt
 report_checks -path_count 20 > $::env(REPORTS_DIR)/synth_timing.rpt
