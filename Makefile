@@ -44,6 +44,21 @@ check-function:
 check-early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-# Hold the placement to the floorplan and scan targets
+# Hold the placement to the floorplan and scan targets, then see each bad case fail for
+# the reason that it names
 check-floorplan: $(BUILD)/flow/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/flow/place.def
+	@for case in tests/cases/floorplan_*.sed; do \
+	  reason="$$(sed -n 's/^# Expect: //p' $$case)"; \
+	  echo "case $$case: expecting '$$reason'"; \
+	  sed -f $$case $(BUILD)/flow/place.def > $(BUILD)/flow/bad_case.def; \
+	  if cmp -s $(BUILD)/flow/place.def $(BUILD)/flow/bad_case.def; then echo "case $$case: the edit changed nothing"; exit 1; fi; \
+	  if python3 scripts/check_floorplan.py $(BUILD)/flow/bad_case.def > $(BUILD)/flow/bad_case.log; then \
+	    echo "case $$case: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(BUILD)/flow/bad_case.log; then \
+	    echo "case $$case: the check failed for another reason"; exit 1; \
+	  fi; \
+	  echo "case $$case: failed as expected"; \
+	done; \
+	rm -f $(BUILD)/flow/bad_case.def $(BUILD)/flow/bad_case.log

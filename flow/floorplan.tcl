@@ -88,6 +88,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+check_macros
 
 # Keep rows 2 um from the macros, and drop the row pieces left in the channels
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 10

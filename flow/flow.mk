@@ -37,8 +37,11 @@ export PLACE_DENSITY := 0.60
 # Scan
 export SCAN_CHAINS := 16
 
+# Picture
+export PICTURE_WIDTH := 480
+
 # Stages
-.PHONY: synth floorplan pdn scan place
+.PHONY: synth floorplan pdn scan place picture
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
 pdn: $(RESULTS_DIR)/pdn.odb
@@ -62,7 +65,15 @@ $(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/scan.odb.sum flow/place.tcl flow/common
 
 $(RESULTS_DIR)/place.def: $(RESULTS_DIR)/place.odb
 
+# Draw the placed layout, in OpenROAD because the layout tool draws no pictures
+picture: $(REPORTS_DIR)/placed.png
+
+$(REPORTS_DIR)/placed.png: $(RESULTS_DIR)/place.def flow/picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	test -s $@
+
 # Content stamps: a stage runs again only when the checkpoint before it has changed
 $(RESULTS_DIR)/%.sum: $(RESULTS_DIR)/%
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp=$@.$$$$; sha256sum $< | cut -d' ' -f1 > $$stamp; \
+	if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi

@@ -5,9 +5,7 @@ read_kit
 read_db $::env(RESULTS_DIR)/floorplan.odb
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, and the block's supply pins on M8 and M9.
@@ -35,8 +33,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Check that every part of each supply is joined
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Check that every supply pin and every part of each grid is joined
+check_supplies
 
 write_stage pdn

@@ -5,11 +5,17 @@ read_stage scan
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Apply the layout tool's own placement settings
+hook place
+
 # Model the clock ahead of the tree. The regional gates sit at the root and are clocked
-# 250 ps before the leaf registers, which leaves their enables that much less time. Ideal
-# clocks have no slew, so 40 ps stands in for the tree's.
+# 250 ps before the leaf registers, which leaves their enables that much less time. A
+# latency on a gate's clock pin also holds for every register behind it, so the gate
+# outputs get the leaf latency back. Ideal clocks have no slew, so 40 ps stands in for
+# the tree's.
 set_clock_latency 250 [get_clocks {core_clk cfg_clk}]
 set_clock_latency 0 [get_pins *.u_icg/CLK]
+set_clock_latency 250 [get_pins *.u_icg/GCLK]
 set_clock_transition 40 [get_clocks {core_clk cfg_clk}]
 
 # Buffer the ports
@@ -134,6 +140,12 @@ foreach chain [lsort -integer -index 0 $chains] {
   incr index
 }
 
+# Buffer the scan inputs, which had no loads when the ports were buffered
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [string map {[ \\[ ] \\]} scan_in\[$index\]]] \
+    -buffer_name scan_in_buffer -net_name scan_in_chain
+}
+
 # Buffer scan_en and the other high-fanout nets, then repair slew and load
 repair_design -case_ports
 
@@ -143,21 +155,22 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# Repair setup and legalize. The worst ends come from input ports, so the repair is told
-# to close every other end it can reach as well.
-set_opt_config -close_reachable 1
+# Repair setup and legalize
 repair_timing -setup
 detailed_placement
+
+# Check the placement, the macros and the supplies of the new cells
 check_placement
+check_macros
+connect_supplies
+check_supplies
 
 # Report
 estimate_parasitics -placement
-report_wns > $::env(REPORTS_DIR)/place_wns.rpt
-report_tns >> $::env(REPORTS_DIR)/place_wns.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
-  > $::env(REPORTS_DIR)/place_setup.rpt
-report_checks -path_delay max -to [get_pins *.u_icg/ENA] -group_path_count 17 -format end \
-  > $::env(REPORTS_DIR)/place_gates.rpt
-report_design_area
+report_stage place
 
 write_stage place
+
+# Estimate congestion with a trial global route, which is not kept
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt

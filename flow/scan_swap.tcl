@@ -52,8 +52,7 @@ foreach inst [$block getInsts] {
 puts "Swapped $swapped flops for scan flops"
 
 # Join the new cells to the supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
+check_supplies
 
 write_stage scan

@@ -306,7 +306,7 @@ def main():
                 if inst in flops and pin == "SI":
                     return ("flop", inst)
                 cell = components.get(inst, ("",))[0]
-                if pin == "A" and cell.startswith(("BUF", "INV", "HB")):
+                if pin == "A" and cell.startswith(("BUF", "INV", "CKINV", "HB")):
                     out = nets_of.get((inst, "Y"))
                     if out:
                         queue.append(out)

@@ -1,0 +1,9 @@
+run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk ps,hold wns ps,overflow tracks,drc,cell area um2,placed cells,utilization pct
+001,2026-12-23,1a214de with OQ_DEPTH 8,place,-214.9,-11747,,,,22499,,69.0
+002,2026-12-23,8c4e6a1,place,-133.5,-2790,,,,18350,,68.0
+003,2026-12-23,8c4e6a1 with leaf latency behind the gates,place,40.3,0,,,,18161,117270,67.6
+004a,2026-12-23,8c4e6a1 with RTL in progress and free placement,place,56.0,0,-5.6,19257,,18222,118731,67.7
+004b,2026-12-23,as 004a with crossbar and egress fences,place,52.9,0,-3.7,74932,,18331,120259,67.9
+004c,2026-12-23,as 004a with egress fences alone,place,43.5,0,-8.1,42644,,18283,119607,67.8
+005a,2026-12-23,f78a07b with RTL in progress,place,61.9,0,-14.8,9705,,18536,120835,67.9
+005,2026-12-23,as 005a with port and scan input buffers,place,54.1,0,1.2,12604,,18517,121143,67.9
