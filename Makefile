@@ -11,7 +11,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk
 
