@@ -331,8 +331,11 @@ delivers the flits that it holds. A disabled egress joins no new match, but the
 flits already granted to it are delivered in full.
 
 For each egress e that is disabled, each ingress manager discards the heads of
-its VOQs for e once they are fully received, in any class order, and frees
-their slots. It makes at most one discard every two cycles, and none in a cycle
+its VOQs for e once they are fully received, and frees their slots. The order
+among the classes must be fair, so that no fully received head is passed over
+while later flits of another class are discarded (see Protocol models). The
+RTL takes the classes in turn and discards a completion head whether or not it
+is eligible. It makes at most one discard every two cycles, and none in a cycle
 in which it processes an accept. Each discard raises ``disc_event`` for two
 cycles with the egress number on ``disc_egress``, so each one is seen by exactly
 one cfg_clk edge. The register block adds, for each egress, the number of
