@@ -7,4 +7,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 004c,2026-12-23,as 004a with egress fences alone,place,43.5,0,-8.1,42644,,18283,119607,67.8
 005a,2026-12-23,f78a07b with RTL in progress,place,61.9,0,-14.8,9705,,18536,120835,67.9
 005,2026-12-23,as 005a with port and scan input buffers,place,54.1,0,1.2,12604,,18517,121143,67.9
-006,2026-12-24,fbd01e6 (committed RTL after the clock-model fix),place,49.2,0,0.8,,,18178,117739,67.6
+006,2026-12-24,88fb466 (RTL of 9b98f80),place,49.2,0,0.8,,,18178,117739,67.6
