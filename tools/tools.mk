@@ -65,3 +65,40 @@ equiv: $(BUILD)/flow/synth.v
 	  { eqcheck --config job.yaml 2>&1 | tee run.log || status=$$?; } && \
 	  echo "Equivalence check took $$(( $$(date +%s) - start )) s and ended with $$status" && \
 	  test $$status -eq 0
+
+# Equivalence of the last layout netlist with the RTL, in functional mode
+# The scan outputs come off both sides, and scan_en and test_mode are held at 0.
+FINAL_NETLIST ?= $(BUILD)/flow/final.v
+EQUIV_FINAL_DIR = $(RESULTS_DIR)/equiv_final
+
+.PHONY: equiv-final
+equiv-final: $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/ref $(EQUIV_FINAL_DIR)/net
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --findings $(EQUIV_FINAL_DIR)/ref/findings.txt \
+	  --remove-port scan_out -o $(EQUIV_FINAL_DIR)/ref/ref.v $(VERILOG_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
+	python3 scripts/strip_scan_out.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/net/final.v
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_FINAL_DIR)/ref/findings.txt; then golden_x=dont_care; fi; \
+	echo "RTL findings give golden_x: $$golden_x"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/final.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: $(call yaml_list,$(LIB_FILES))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && start=$$(date +%s) && status=0 && \
+	  { eqcheck --config job.yaml 2>&1 | tee run.log || status=$$?; } && \
+	  echo "Equivalence check of the layout netlist took $$(( $$(date +%s) - start )) s and ended with $$status" && \
+	  test $$status -eq 0
