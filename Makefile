@@ -11,13 +11,14 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk
 
 .PHONY: help ci check-function check-early check-floorplan signoff
 
-CI_STEPS := check-function place check-early check-floorplan checks check-cases equiv
+CI_STEPS := check-function place check-early check-floorplan checks check-cases equiv route check-route
 
 help:
 	@echo "make ci          the landing checks (README)"
@@ -43,6 +44,10 @@ check-function:
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+
+# Hold the routed design to no rule violation and no unlisted negative slack
+check-route: $(BUILD)/flow/final.odb
+	python3 scripts/check_route.py $(BUILD)/flow/reports $(BUILD)/flow/logs/route.log signoff/pending
 
 # Hold the placement to the floorplan and scan targets, then see each bad case fail for
 # the reason that it names

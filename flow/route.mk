@@ -1,0 +1,64 @@
+# Clock tree, routing and GDS of raisin_voq
+
+# Stages after placement write here. Set ROUTE_DIR to work on a copy of the placement.
+ROUTE_DIR ?= $(RESULTS_DIR)
+
+# Fast-corner views for hold, from the slow list, and the constraints of scan shift
+export FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+export SHIFT_SDC_FILE := constraints/shift.sdc
+
+# Clock tree
+export MIN_CLOCK_LAYER := M5
+export CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_L
+export CTS_BRANCH_CELL := BUFx8_ASAP7_75t_L
+export CTS_DELAY_CELL := BUFx4_ASAP7_75t_L
+export CTS_BUF_CELLS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_DELAY_STEP := 26
+export CTS_SPLIT_GAP := 40
+export CTS_CLUSTER_SIZE := 64
+export CLOCK_SLEW_LIMIT := 45
+export HOLD_MARGIN := 10
+
+# Routing
+export ROUTING_ADJUSTMENT := 0.25
+export DETAILED_ROUTE_ITERATIONS := 64
+export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# GDS
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts route gds
+cts: $(ROUTE_DIR)/cts.odb
+route: $(ROUTE_DIR)/final.odb
+gds: $(ROUTE_DIR)/final.gds
+
+$(ROUTE_DIR)/cts.odb: export RESULTS_DIR := $(ROUTE_DIR)
+$(ROUTE_DIR)/cts.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
+$(ROUTE_DIR)/cts.odb: export LOG_DIR := $(ROUTE_DIR)/logs
+$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/place.odb.sum flow/cts.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+  $(wildcard $(HOOK_DIR)/route_cts.tcl)
+	$(call run_stage,flow/cts.tcl,cts)
+
+$(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
+$(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
+$(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/cts.odb.sum flow/route.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+  $(wildcard $(HOOK_DIR)/route_route.tcl)
+	$(call run_stage,flow/route.tcl,route)
+
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(ROUTE_DIR)/final.odb
+
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def.sum scripts/gds.py
+	@mkdir -p $(ROUTE_DIR)/logs
+	klayout -zz -r scripts/gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(ROUTE_DIR)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd out=$(ROUTE_DIR)/final.new.gds 2>&1 | tee $(ROUTE_DIR)/logs/gds.log
+	mv $(ROUTE_DIR)/final.new.gds $@
+
+ifneq ($(ROUTE_DIR),$(RESULTS_DIR))
+$(ROUTE_DIR)/%.sum: $(ROUTE_DIR)/%
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
