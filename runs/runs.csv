@@ -8,3 +8,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 005a,2026-12-23,f78a07b with RTL in progress,place,61.9,0,-14.8,9705,,18536,120835,67.9
 005,2026-12-23,as 005a with port and scan input buffers,place,54.1,0,1.2,12604,,18517,121143,67.9
 006,2026-12-24,88fb466 (RTL of 9b98f80),place,49.2,0,0.8,,,18178,117739,67.6
+007,2026-12-24,96d9b4b,route,-26.4,-172.4,-9.0,,0,19994,137589,70.7
