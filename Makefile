@@ -67,3 +67,8 @@ check-floorplan: $(BUILD)/flow/place.def
 	  echo "case $$case: failed as expected"; \
 	done; \
 	rm -f $(BUILD)/flow/bad_case.def $(BUILD)/flow/bad_case.log
+
+# Build every stage to GDS, then run the whole sign-off and the project's own checks
+signoff: $(BUILD)/flow/final.gds
+	$(MAKE) --no-print-directory checks check-route
+	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/raisin_voq

@@ -759,13 +759,19 @@ branch are built to that same delay, so that the crossing registers meet the
 skew target. The project's clock report gives trunk arrival at each gate and
 insertion delay and skew per region, at each corner.
 
+The first routed pass met the trunk targets (116 ps to the gates, within
+1.8 ps) but its regional trees took about 355 ps from gate to leaf, so the
+insertion delay came to 448 to 505 ps at SS. The run records give the
+figures and the next steps.
+
 
 Power grid
 ==========
 
 The grid uses the M1 and M2 cell rails, M5 and M6 straps across the whole core
-(over the macros too, where M5 reaches their M4 supply pins), and M8 and M9
-straps that are the block's supply pins. Static IR drop is at most 3% of each
+(over the macros too, where M5 reaches their M4 supply pins), M7 straps that
+join M6 to M8 (M6 and M8 both run horizontally, so they cannot meet without
+them), and M8 and M9 straps that are the block's supply pins. Static IR drop is at most 3% of each
 rail (21 mV at the nominal 0.7 V), with 4 mW for each SRAM macro, about 5.7 mA
 each and 91 mA for the 16. The block is one level, so it takes the whole 3%,
 from the M8 and M9 pins to each cell and macro. Figures that rest on the
