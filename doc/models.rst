@@ -311,11 +311,12 @@ The near-end rule above keeps such a port out of matching.
 Counterexamples and their tests
 -------------------------------
 
-Each counterexample below is one directed testbench run. Where the failing
-case needs two internal events in one cycle, the run repeats its stimulus
-with the deciding event moved one cycle at a time over a window of 40
-cycles, so that one repetition hits the coincidence. Each run ends with all
-flits drained and compares each flit with the reference model.
+Each counterexample below is a directed scenario in one testbench run, named
+at the end of its row. Where the failing case needs two internal events in
+one cycle, the scenario repeats its stimulus with the deciding event moved
+one cycle or one beat at a time over a window of 40 cycles or a flit, so that
+one repetition hits the coincidence. Each scenario ends with all flits
+drained and compares each flit with the reference model.
 
 .. table:: Counterexamples
 
@@ -333,6 +334,7 @@ flits drained and compares each flit with the reference model.
                                 while A's beats wait and that A and B leave
                                 whole, A first. Check also that egress 1 serves
                                 another ingress port at full rate meanwhile.
+                                Run: test=pause, refill at each beat.
    2   pipeline model, variant  A posted flit from ingress 0 to egress 1 is
        1 (discard in an accept  accepted, and PORT_ENABLE bit 9 is cleared so
        cycle), message model,   that the core sees it in the cycle the accept
@@ -344,6 +346,7 @@ flits drained and compares each flit with the reference model.
                                 pending behind a running one. The granted
                                 flits must leave whole on egress 1 and only
                                 the unmatched ones be discarded and counted.
+                                Run: test=enables, egress 1 disable sweep.
    3   pipeline model, variant  The sender holds credits for all free slots
        2, message model,        and starts a flit, and the block returns a
        variant 4 (credits       further credit against the limit alone.
@@ -353,7 +356,7 @@ flits drained and compares each flit with the reference model.
                                 CREDIT_LIMIT[0] under traffic. The credits
                                 returned minus the flits started must never
                                 exceed the free slots, and no flit may be
-                                dropped.
+                                dropped. Run: test=enables, 32 slots full.
    4   pipeline model, variant  Flits A and B from ingress 0 to egress 0 are
        3 (read without buffer   back to back, B is accepted near the end of
        room)                    A, and egr_pause[0] is raised while the last
@@ -362,21 +365,23 @@ flits drained and compares each flit with the reference model.
                                 the two flits, raise egr_pause[0] at each beat
                                 of A in turn and hold it 50 cycles. No beat may
                                 be lost or repeated, and B must follow A
-                                whole.
+                                whole. Run: test=pause, pause at each beat.
    5   pipeline model, variant  The sender stops after beat 1 of a flit for an
        4 (read before write)    idle egress, so the flit is cut through and its
                                 second word is read before it is written.
                                 Test: drop ing_valid for 30 cycles after beat
                                 2k+1, for each k from 0 to 6, on an idle
                                 switch. The egress must wait and then deliver
-                                all 16 beats intact.
+                                all 16 beats intact. Run: test=pause,
+                                sender stops inside a flit.
    6   pipeline model, variant  Ingress 0 and ingress 1 discard a flit for
        5 (one count per         egress 1 in the same cycle. Test: disable
        egress and cycle)        egress 1 while both ports hold fully received
                                 flits for it, sweep the arrival of the second
                                 port's flits over the window, and check that
                                 DISCARD_COUNT[1] grows by the number
-                                of flits discarded.
+                                of flits discarded. Run: test=enables,
+                                two-port discard sweep.
    7   pipeline model, variant  A completion and then a posted flit from
        6, message model,        ingress 0 reach egress 1, and the posted flit
        variant 1 (equality      leaves first, by an accept or by a discard.
@@ -386,7 +391,9 @@ flits drained and compares each flit with the reference model.
                                 release the pause. Repeat with egress 1
                                 disabled. Both flits must leave or be
                                 discarded. Then send 130 posted flits between
-                                two completions on one pair.
+                                two completions on one pair. Run:
+                                test=ordering, 130 posted between completions,
+                                and test=enables, completion discard.
    8   pipeline model, variant  PORT_ENABLE bit 0 is cleared while the sender
        7 (ing_up falls only in  sends flits back to back with credits to
        an idle cycle)           spare, and ing_up never falls. Test: stream
@@ -394,7 +401,8 @@ flits drained and compares each flit with the reference model.
                                 beat of one flit in turn. ing_up must fall at
                                 the end of the open flit, and at most one more
                                 flit, whose beat 0 arrives in the first cycle
-                                with ing_up low, may be stored.
+                                with ing_up low, may be stored. Run:
+                                test=enables, ingress 0 disable at each beat.
    9   pipeline model, variant  Two posted flits from ingress 0 to egress 0
        8 (link without the      arrive back to back, egress 0 is held, and the
        bypass)                  accept of the first is processed in the cycle
@@ -402,6 +410,7 @@ flits drained and compares each flit with the reference model.
                                 flit drops out of its list. Test: send the two
                                 flits and sweep the release of egr_pause[0]
                                 over the window. Both must leave, in order.
+                                Run: test=ordering, release sweep.
    10  message model, variant   Egress 1 is disabled. Ingress 0 sends a
        5 (discards in any       completion and then posted flits for egress 1,
        class order)             and the posted flits are discarded while the
@@ -412,5 +421,6 @@ flits drained and compares each flit with the reference model.
                                 full rate, then enable egress 1 and send a
                                 posted flit and a completion. Every flit must
                                 be discarded or delivered, and DISCARD_COUNT[1]
-                                must match the discarded ones.
+                                must match the discarded ones. Run:
+                                test=enables, completion discard.
    ==  =======================  =================================================

@@ -94,6 +94,8 @@ module raisin_voq_tb;
   int idle_percent[NUM_PORTS];
   int stray_percent[NUM_PORTS];
   bit sender_hold[NUM_PORTS];
+  int stop_beat[NUM_PORTS];
+  int stop_left[NUM_PORTS];
   bit noise;
   int class_weight[4];
   int permutation[PERMUTATIONS][NUM_PORTS];
@@ -320,6 +322,12 @@ module raisin_voq_tb;
       flit = sender_flit[i];
       if (flit == null)
         continue;
+
+      // Stop after a set beat for a set time
+      if (sender_beat[i] == stop_beat[i] + 1 && stop_left[i] > 0) begin
+        stop_left[i]--;
+        continue;
+      end
 
       // Leave a gap inside a flit
       if (sender_beat[i] > 0 && gap_percent[i] > 0 && $urandom_range(99) < gap_percent[i])
@@ -622,6 +630,8 @@ module raisin_voq_tb;
       idle_percent[i] = 0;
       stray_percent[i] = 0;
       sender_hold[i] = 1'b0;
+      stop_beat[i] = -1;
+      stop_left[i] = 0;
     end
     class_weight[0] = 50;
     class_weight[1] = 25;
@@ -791,6 +801,35 @@ module raisin_voq_tb;
     axi_check(ADDR_PORT_STATUS);
     for (int p = 0; p < NUM_PORTS; p++)
       axi_check(ADDR_CREDIT_LIMIT + 4 * p);
+  endtask
+
+  // Wait until a queued flit has left, and report it if it has not
+  task automatic wait_delivered(flit_request request, int timeout, string label);
+    longint start;
+    start = cycle_now;
+    while (request.started == null || !request.started.delivered) begin
+      @(step_done);
+      if (cycle_now - start > longint'(timeout)) begin
+        if (request.started == null)
+          model.error($sformatf("%s: flit for egress %0d, class %0d, not started after %0d cycles", label, request.egress, request.flit_class, timeout));
+        else
+          model.error($sformatf("%s: flit %0d from ingress %0d for egress %0d, class %0d, first beat in cycle %0d, not delivered after %0d cycles", label, request.started.uid, request.started.ingress, request.egress, request.flit_class, request.started.start_cycle, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until an egress shows a given beat of a queued flit
+  task automatic wait_beat(int egress, flit_request request, int beat, int timeout, string label);
+    longint start;
+    start = cycle_now;
+    while (!(request.started != null && model.open_flit[egress] == request.started && model.open_beat[egress] == beat + 1)) begin
+      @(step_done);
+      if (cycle_now - start > longint'(timeout)) begin
+        model.error($sformatf("%s: beat %0d of the flit for egress %0d not seen within %0d cycles", label, beat, egress, timeout));
+        return;
+      end
+    end
   endtask
 
   function automatic void start_window();
@@ -1172,6 +1211,63 @@ module raisin_voq_tb;
     end
     wait_cycles(1500);
     settle_and_check();
+
+    progress("pause: egress 0 paused for 50 cycles at each beat of a flit with the next one behind it");
+    for (int beat = 0; beat < BEATS_PER_FLIT - 1; beat++) begin
+      flit_request first;
+      flit_request second;
+      first = queue_flit(0, 0, CLASS_POSTED);
+      second = queue_flit(0, 0, CLASS_POSTED);
+      wait_beat(0, first, beat, 400, "pause at a beat");
+      hold_pause(0, 1'b1);
+      wait_cycles(50);
+      pause_level[0] = 1'b0;
+      wait_delivered(second, 400, "pause at a beat");
+    end
+    settle_and_check();
+
+    progress("pause: a freed slot refilled while beats of its previous flit wait behind a paused egress");
+    hold_pause(2, 1'b1);
+    repeat (SLOTS - 1) send(0, 2, CLASS_POSTED);
+    while (queued(0) > 0 || sender_flit[0] != null)
+      @(step_done);
+    stream(3, 1);
+    for (int beat = 0; beat < BEATS_PER_FLIT - 1; beat++) begin
+      flit_request first;
+      flit_request refill;
+      flit_request next;
+
+      // Pause egress 0 inside the only flit not held for egress 2, so the refill can take its slot
+      first = queue_flit(0, 0, CLASS_POSTED);
+      refill = queue_flit(0, 1, CLASS_POSTED);
+      next = queue_flit(0, 0, CLASS_POSTED);
+      wait_beat(0, first, beat, 600, "pause refill");
+      hold_pause(0, 1'b1);
+
+      // Check that egress 1 keeps full rate meanwhile
+      wait_cycles(32);
+      start_window();
+      wait_cycles(128);
+      measuring = 1'b0;
+      figure = window_figure('0, 8'b0000_0010);
+      if (figure > 16.5)
+        model.error($sformatf("pause refill: egress 1 at %0.2f cycles per flit while egress 0 was paused at beat %0d of a flit from ingress 0", figure, beat + 1));
+      pause_level[0] = 1'b0;
+      wait_delivered(refill, 600, "pause refill");
+      wait_delivered(next, 600, "pause refill");
+    end
+    progress("pause: every refill and following flit delivered whole");
+    settle_and_check();
+
+    progress("pause: the sender stops for 30 cycles inside a flit cut through to an idle egress");
+    for (int k = 0; k < 7; k++) begin
+      flit_request cut;
+      stop_beat[0] = 2 * k + 1;
+      stop_left[0] = 30;
+      cut = queue_flit(0, 4, CLASS_POSTED);
+      wait_delivered(cut, 200, "pause cut-through");
+    end
+    settle_and_check();
   endtask
 
   task automatic run_ordering();
@@ -1259,6 +1355,21 @@ module raisin_voq_tb;
       stop_senders();
       pause_defaults();
       wait_drain();
+    end
+    settle_and_check();
+
+    progress("ordering: two posted flits back to back behind egress 0, released in each cycle of a 40-cycle window");
+    for (int offset = 0; offset < 40; offset++) begin
+      flit_request first;
+      flit_request second;
+      hold_pause(0, 1'b1);
+      first = queue_flit(0, 0, CLASS_POSTED);
+      second = queue_flit(0, 0, CLASS_POSTED);
+      while (first.started == null)
+        @(step_done);
+      wait_cycles(offset);
+      pause_level[0] = 1'b0;
+      wait_delivered(second, 300, "ordering release");
     end
     settle_and_check();
 
@@ -1421,6 +1532,92 @@ module raisin_voq_tb;
       set_enable(16'hffff);
     end
     axi_read(ADDR_PORT_ENABLE, data);
+    settle_and_check();
+
+    progress("enables: ingress 0 disabled at each beat of a flit in a back-to-back stream");
+    stream(0, 2);
+    for (int beat = 0; beat < BEATS_PER_FLIT; beat++) begin
+      while (sender_beat[0] != (beat == 0 ? BEATS_PER_FLIT : beat))
+        @(step_done);
+      set_enable(16'hfffe);
+      wait_up(16'hfffe, 100);
+      set_enable(16'hffff);
+      wait_up(16'hffff, 100);
+    end
+    progress($sformatf("enables: %0d flits started in the first cycle with ing_up low so far", model.first_low_starts));
+    settle_and_check();
+
+    progress("enables: ingress 0 with all 32 slots full, disabled and enabled, its limit lowered and raised under traffic");
+    hold_pause(0, 1'b1);
+    repeat (SLOTS) send(0, 0, CLASS_POSTED);
+    while (queued(0) > 0 || sender_flit[0] != null)
+      @(step_done);
+    set_enable(16'hfffe);
+    wait_up(16'hfffe);
+    set_enable(16'hffff);
+    wait_up(16'hffff);
+    wait_cycles(20);
+    stream(0, 0);
+    pause_level[0] = 1'b0;
+    set_limit(0, 3);
+    wait_cycles(120);
+    set_limit(0, 32);
+    wait_cycles(120);
+    set_limit(0, 1);
+    wait_cycles(120);
+    set_limit(0, 32);
+    wait_cycles(120);
+    settle_and_check();
+
+    progress("enables: egress 1 disabled in each cycle of a 40-cycle window around a match from ingress 0");
+    for (int round = 0; round < 80; round++) begin
+      flit_request first;
+      first = queue_flit(0, 1, CLASS_POSTED);
+      if (round >= 40)
+        send(0, 1, CLASS_POSTED);
+      while (first.started == null)
+        @(step_done);
+      wait_cycles(round % 40);
+      set_enable(16'hfdff);
+      wait_up(16'hfdff, 300);
+      wait_cycles(150);
+      set_enable(16'hffff);
+      wait_up(16'hffff);
+    end
+    settle_and_check();
+
+    progress("enables: ingress 0 and 2 discard flits for egress 1, arrivals offset over a 40-cycle window");
+    set_enable(16'hfdff);
+    wait_up(16'hfdff, 300);
+    for (int offset = -20; offset < 20; offset++) begin
+      send(offset < 0 ? 2 : 0, 1, CLASS_POSTED);
+      wait_cycles(offset < 0 ? -offset : offset);
+      send(offset < 0 ? 0 : 2, 1, CLASS_POSTED);
+      wait_cycles(200);
+    end
+    set_enable(16'hffff);
+    wait_up(16'hffff);
+    settle_and_check();
+
+    progress("enables: a completion and 70 posted flits discarded for egress 1, which then carries new traffic");
+    set_enable(16'hfdff);
+    wait_up(16'hfdff, 300);
+    send(0, 1, CLASS_COMPLETION);
+    repeat (70) send(0, 1, CLASS_POSTED);
+    while (queued(0) > 0 || sender_flit[0] != null)
+      @(step_done);
+    wait_cycles(300);
+    set_enable(16'hffff);
+    wait_up(16'hffff);
+    begin
+      flit_request posted;
+      flit_request completion;
+      posted = queue_flit(0, 1, CLASS_POSTED);
+      completion = queue_flit(0, 1, CLASS_COMPLETION);
+      repeat (4) send(0, 1, CLASS_POSTED);
+      wait_delivered(posted, 300, "enables fair discard");
+      wait_delivered(completion, 300, "enables fair discard");
+    end
     settle_and_check();
   endtask
 
