@@ -846,7 +846,8 @@ beat appears while ``egr_up`` is low.
      - all ports up and no flits, gives the idle activity
    * - test=pause
      - long pauses under load, other ports checked at full rate, at the
-       configured ``OQ_DEPTH``
+       configured ``OQ_DEPTH``, with a slot refilled behind a paused egress,
+       reads held for buffer room and senders stopping inside a word
    * - test=ordering
      - mixed classes, more than 128 posted flits between completions on one
        pair, the DR3 pattern with its starved flit bounded, and a completion
@@ -854,7 +855,8 @@ beat appears while ``egr_up`` is low.
    * - test=enables
      - each side disabled and enabled in each cycle of a flit and around a
        grant, enable with full slots, limit changes both ways, a busy egress
-       disabled
+       disabled, the fair discard order and same-cycle discards from two
+       ingress ports
    * - test=matcher
      - several idle ingress ports queued for one busy egress, pairs ending in
        step against a third port on every ingress and egress pair (the starved
