@@ -27,7 +27,7 @@ The design is **not signed off**. The figures below come from commit
 | skew, crossing registers included | at most 60 ps | 56.7 ps on core_clk and 15.9 ps on cfg_clk at SS (flow report) | 007 |
 | port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns | as stated | constrained against the mean clock arrival; early sign-off passes in both modes | CI |
 | idle power over full-load power | at most 15% | not measured yet | |
-| SLVT share of cells | at most 32% | 1.0% (placed) | check-mix |
+| SLVT share of cells | at most 32% | 3.7% (placed) | check-mix, CI |
 | outline aspect, starting utilization | at most 1.3, 63% | 1.04, 63.0% (250.6 x 240.8 um core) | 005, 006 |
 | pin edges | west, east, south, north centre | held by the floorplan check | CI |
 | signal layers | M1 to M7 | M1 to M7, 0 router rule violations | 007 |
