@@ -12,7 +12,7 @@ register block on a 550 MHz configuration clock.
 ![Placed layout](doc/images/placed.png)
 
 The design is **not signed off**. The figures below come from commit
-`FIGURES_COMMIT` and the runs named in the table.
+`96d9b4b`, whose full CI run repeated the placed and routed figures of runs 006 and 007 exactly, and the runs named in the table. Later commits change the testbench, documents and checks only.
 
 ## Targets and results
 
