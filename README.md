@@ -35,7 +35,7 @@ The design is **not signed off**. The figures below come from commit
 | sustained rate | 16 cycles a flit | 16.00 (test=workload) | bench |
 | uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | bench |
 | size | about 85,000 placed cells, 16 macros | 105,606 synthesized, 117,739 placed, 137,589 routed, 16 macros | 002, 006, 007 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI at HEAD |
 | RTL line and branch coverage | 90% | passes | CI |
 
 ## What is closed and what is open
@@ -71,6 +71,10 @@ Open, each listed in `signoff/pending` where a check would fail on it:
   (`runs/005-placed-closure.rst`).
 - The power grid adds M7 straps to join M6 and M8, which the plan does not
   list.
+- Two mutants survive in the draw at HEAD. One rewrites the egress tag of an
+  empty read-buffer entry and cannot reach a port. The other drops the reset
+  of the class field of an ingress crossbar input register
+  (`ingress_reader.sv`, `xi_class`), which no run shows yet: it needs a test.
 - The RTL freeze is not declared yet.
 
 The tools the project needs are the machine's `signoff` command and those
