@@ -188,8 +188,9 @@ proc hold_clock_tree {} {
 
 # Upsize the tree buffers whose loads see an edge slower than the limit, in a few rounds,
 # since a larger buffer loads the one above it more. The tree builder's own estimate of
-# the leaf slew is a third of what the timer finds on the same wires, so the tree is sized
-# again on the global routes.
+# the leaf slew is a third of what the timer finds on the same wires, and the routed
+# leaves come out about a tenth slower than the placement estimate, so the limit is set
+# below the one that the edges must meet.
 proc size_tree_buffers {limit estimate} {
   set sizes $::env(CTS_BUF_CELLS)
   for {set round 1} {$round <= 3} {incr round} {

@@ -16,7 +16,7 @@ export CTS_BUF_CELLS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_
 export CTS_DELAY_STEP := 26
 export CTS_SPLIT_GAP := 40
 export CTS_CLUSTER_SIZE := 64
-export CLOCK_SLEW_LIMIT := 50
+export CLOCK_SLEW_LIMIT := 45
 export HOLD_MARGIN := 10
 
 # Routing

@@ -15,10 +15,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
 report_layout global_route
 
-# Size and balance the clock tree again on the global routes, which time the clock wires
-# better than the placement did, then repair setup and hold and route the changed nets again
+# Balance the clock branches again on the global routes, which time the clock wires better
+# than the placement did, then repair setup and hold and route the changed nets again
 global_route -start_incremental
-size_tree_buffers $::env(CLOCK_SLEW_LIMIT) -global_routing
 balance_branches -global_routing
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
