@@ -75,8 +75,11 @@ proc clock_region {iterm {by region}} {
     }
     set source [$driver getInst]
     set name [string map {\\ ""} [$source getName]]
+    if {$by eq "middle" && [string match clock_middle* $name]} {
+      return $name
+    }
     if {$branch eq ""} {
-      regexp {^clock_tap_((?:ing|egr)[0-9][we]?|mx[we]?|core|cfg)} $name -> branch
+      regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core|cfg)} $name -> branch
     }
     if {[string match ICG* [[$source getMaster] getName]]} {
       if {$by eq "branch" && $branch ne ""} {
@@ -236,28 +239,39 @@ proc size_tree_buffers {limit estimate} {
 }
 
 # Heads of the branches below the gates and multiplexers: the input of each tap buffer
-proc branch_heads {} {
+proc branch_heads {{level branch}} {
   set heads {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clock_tap_((?:ing|egr)[0-9][we]?|mx[we]?|core|cfg)} [$inst getName] -> branch]} {
+    if {$level eq "middle"} {
+      if {[string match clock_middle* [$inst getName]]} {
+        dict set heads [string map {\\ ""} [$inst getName]] [$inst findITerm A]
+      }
+    } elseif {[regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core|cfg)} [$inst getName] -> branch]} {
       dict set heads $branch [$inst findITerm A]
     }
   }
   return $heads
 }
 
-# Balance the branches to one insertion delay at the slow corner. The slowest branch sets
-# the aim, and every other one gets delay buffers in front of its tap, as many as its
-# shortfall holds whole buffer delays, so that it ends within half a buffer of the aim.
-proc balance_branches {estimate} {
+# Balance the branches, or the middle buffers, to one insertion delay at the slow corner.
+# The slowest sets the aim, and every other one gets delay buffers in front of its head, as
+# many as its shortfall holds whole buffer delays, rounding up only from 0.6 of a buffer,
+# since an added buffer also slows the head a little. On extracted wires (estimate none)
+# there is one round, because the nets that the buffers split lose their parasitics.
+proc balance_branches {estimate {level branch}} {
   set block [ord::get_db_block]
-  set heads [branch_heads]
-  set sinks [clock_sinks branch]
-  estimate_parasitics $estimate
+  set heads [branch_heads $level]
+  set sinks [clock_sinks $level]
+  set rounds 3
+  if {$estimate eq "none"} {
+    set rounds 1
+  } else {
+    estimate_parasitics $estimate
+  }
   set means [region_means $sinks func_slow]
   set aim [tcl::mathfunc::max {*}[dict values $means]]
-  puts [format "Branch means before balancing: %s" [join [lmap {branch mean} $means {format "%s %.0f" $branch $mean}] ", "]]
-  for {set round 1} {$round <= 3} {incr round} {
+  puts [format "Means by %s before balancing: %s" $level [join [lmap {branch mean} $means {format "%s %.0f" $branch $mean}] ", "]]
+  for {set round 1} {$round <= $rounds} {incr round} {
     set added 0
     dict for {branch mean} $means {
       if {![dict exists $heads $branch]} {
@@ -266,17 +280,22 @@ proc balance_branches {estimate} {
       set head [dict get $heads $branch]
       set tap [$head getInst]
       lassign [$tap getLocation] x y
-      set count [expr {int(round(($aim - $mean) / $::env(CTS_DELAY_STEP)))}]
+      set count [expr {int(($aim - $mean) / $::env(CTS_DELAY_STEP) + 0.4)}]
       if {!$count} {
         continue
       }
       unset_dont_touch [get_cells [string map {\\ ""} [$tap getName]]]
       unset_dont_touch [get_nets [string map {\\ ""} [[$head getNet] getName]]]
       for {set i 0} {$i < $count} {incr i} {
+        set name clock_delay_[expr {$level eq "middle" ? "middle" : $branch}]
         insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [iterm_pin $head] \
-          -location [list [um $x] [um $y]] -buffer_name clock_delay_$branch -net_name clock_delay_$branch
+          -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
         incr added
       }
+    }
+    if {$estimate eq "none"} {
+      puts [format "Balance by %s: aim %.1f ps, %d buffers added" $level $aim $added]
+      break
     }
     estimate_parasitics $estimate
     set means [region_means $sinks func_slow]

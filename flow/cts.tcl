@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 set mux [find_instance u_clock_root.u_mux_core.u_mux]
 set root_net [get_nets [[[$mux findITerm Y] getNet] getName]]
 set gates [regional_gates]
+
+# Use the SLVT gate of the same size for every region, whose enable setup at the slow
+# corner is about 6 ps shorter. The gates stand fixed in their cluster, so a larger one
+# would overlap its neighbour.
+foreach gate $gates {
+  replace_cell [get_cells [string map {\\ ""} [$gate getName]]] $::env(CTS_GATE_CELL)
+}
 set gate_pins [lmap gate $gates {get_pins [string map {\\ ""} [$gate getName]]/CLK}]
 set gate_x 0
 set gate_y 0
@@ -55,56 +62,114 @@ set ungated [insert_buffer -buffer_cell $::env(CTS_BRANCH_CELL) -load_pins $unga
 set ungated [$block findInst [get_full_name $ungated]]
 puts "Trunk: [llength $gate_pins] regional gates, [llength $ungated_pins] ungated registers"
 
-# Haul each gated clock to its registers before it branches. A region whose registers lie
-# in two groups far apart, such as an ingress port's input registers at the west edge and
-# its logic beside its SRAM column, gets a tap for each group, so that neither tree has to
-# span the band. A strong buffer beside the gate drives each long wire, and a tap buffer
-# at the far end drives the tap net, which gets a tree of its own.
-set taps {}
-set haul_nets {}
-set split_gap [dbu $::env(CTS_SPLIT_GAP)]
-foreach gate $gates {
-  set label [gate_label $gate]
-  set net [[$gate findITerm GCLK] getNet]
+# Cut a list of sinks {x y pin} into groups of at most $size sinks and at most $span
+# across, by halving along the longer side at the median
+proc cluster_sinks {sinks size span} {
+  set count [llength $sinks]
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$count <= 1 || ($count <= $size && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$height > $width ? 1 : 0}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {$count / 2}]
+  return [concat [cluster_sinks [lrange $sorted 0 $half-1] $size $span] \
+    [cluster_sinks [lrange $sorted $half end] $size $span]]
+}
+
+# Drive each group from a buffer at its center, and return the buffers as sinks
+proc buffer_groups {groups cell name} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap sink $group {lindex $sink 2}] \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    lappend buffers [list $x $y [iterm_pin [$inst findITerm A]]]
+  }
+  return $buffers
+}
+
+# Build the lower two levels of a tree on a net: a leaf buffer for each compact group of
+# registers, and a middle buffer for each compact group of leaf buffers. The tree builder's
+# binary trees took four levels below a tap for an ingress port, whose registers spread
+# over most of the die, and about 180 ps at the slow corner.
+proc build_levels {net} {
+  $net setSigType CLOCK
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks [concat [[$iterm getInst] getLocation] [list [iterm_pin $iterm]]]
     }
   }
-  set sinks [lsort -integer -index 0 $sinks]
+  set leaves [buffer_groups [cluster_sinks $sinks $::env(CTS_LEAF_SIZE) [dbu $::env(CTS_LEAF_SPAN)]] \
+    $::env(CTS_LEAF_CELL) clock_leaf]
+  set middles [buffer_groups [cluster_sinks $leaves $::env(CTS_MIDDLE_FANOUT) [dbu $::env(CTS_MIDDLE_SPAN)]] \
+    $::env(CTS_MIDDLE_CELL) clock_middle]
+  puts [format "Tree on %s: %d registers, %d leaf buffers, %d middle buffers" [$net getName] \
+    [llength $sinks] [llength $leaves] [llength $middles]]
+  return $middles
+}
 
-  # Split at the widest gap across the band, if it is wide enough
-  set widest 0
-  set cut 0
-  for {set i 1} {$i < [llength $sinks]} {incr i} {
-    set gap [expr {[lindex $sinks $i 0] - [lindex $sinks $i-1 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  if {$widest > $split_gap} {
-    set groups [list ${label}w [lrange $sinks 0 $cut-1] ${label}e [lrange $sinks $cut end]]
-  } else {
-    set groups [list $label $sinks]
-  }
-
+# Build each region's tree, and haul its clock from the gate to a tap beside each group of
+# middle buffers. An ingress port's registers spread from the west edge over its SRAM
+# column to the crossbar, so its middle buffers form several groups, each with a haul of
+# its own. A strong buffer beside the gate drives each long wire, and the tap at the far
+# end drives its middle buffers.
+set taps {}
+set haul_nets {}
+foreach gate $gates {
+  set label [gate_label $gate]
+  set middles [build_levels [[$gate findITerm GCLK] getNet]]
+  set groups [cluster_sinks $middles $::env(CTS_TAP_FANOUT) [dbu $::env(CTS_TAP_SPAN)]]
   lassign [$gate getLocation] gx gy
-  foreach {branch members} $groups {
-    set x [um [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]]
-    set y [um [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]]
-    set tap [insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [lmap member $members {lindex $member 2}] \
-      -location [list $x $y] -buffer_name clock_tap_$branch -net_name clock_tap_$branch]
+  foreach group $groups suffix {a b c d e f g h i j k l} {
+    if {$group eq ""} {
+      continue
+    }
+    if {$suffix eq ""} {
+      error "gate $label: more than 12 tap groups"
+    }
+    set branch $label[expr {[llength $groups] > 1 ? $suffix : ""}]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set tap [insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [lmap sink $group {lindex $sink 2}] \
+      -location [list [um $x] [um $y]] -buffer_name clock_tap_$branch -net_name clock_tap_$branch]
     set tap [$block findInst [get_full_name $tap]]
-    insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin [$tap findITerm A]] \
+    [[$tap findITerm Y] getNet] setSigType CLOCK
+    set length [expr {abs([um $x] - [um $gx]) + abs([um $y] - [um $gy])}]
+
+    # Repeat a long haul halfway, since one buffer left a slow edge at the far end of the
+    # longest ones
+    if {$length > $::env(CTS_HAUL_REPEAT)} {
+      insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin [$tap findITerm A]] \
+        -location [list [um [expr {($x + $gx) / 2}]] [um [expr {($y + $gy) / 2}]]] \
+        -buffer_name clock_repeat_$branch -net_name clock_repeat_$branch
+      lappend haul_nets [[[$tap findITerm A] getNet] getName]
+      set far [[[$tap findITerm A] getNet] getFirstOutput]
+      set far [[$far getInst] findITerm A]
+    } else {
+      set far [$tap findITerm A]
+    }
+    insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin $far] \
       -location [list [um $gx] [um $gy]] -buffer_name clock_haul_$branch -net_name clock_haul_$branch
     dict set taps $branch $tap
-    lappend haul_nets [[[$tap findITerm A] getNet] getName]
-    puts [format "Haul %-5s %4d registers, tap at (%.1f, %.1f), %.0f um from the gate" $branch \
-      [llength $members] $x $y [expr {abs($x - [um $gx]) + abs($y - [um $gy])}]]
+    lappend haul_nets [[$far getNet] getName]
+    puts [format "Haul %-5s %2d middle buffers, tap at (%.1f, %.1f), %.0f um from the gate" $branch \
+      [llength $group] [um $x] [um $y] $length]
   }
 }
+
+# Build the ungated branch and cfg_clk alike, without hauls
+build_levels [[$ungated findITerm Y] getNet]
+set cfg_net [[[find_instance u_clock_root.u_mux_cfg.u_mux] findITerm Y] getNet]
+build_levels $cfg_net
 detailed_placement
 
 # Route the trunk and the hauls at twice the width and spacing, before the
@@ -114,24 +179,6 @@ foreach net [concat [list core_clk [[[$trunk findITerm Y] getNet] getName] [get_
   assign_ndr -ndr clock_wide -net $net
 }
 
-# Build a tree below every tap, below the ungated branch and on cfg_clk
-set tap_nets {}
-dict for {label tap} $taps {
-  lappend tap_nets [[$tap findITerm Y] getNet]
-}
-lappend tap_nets [[$ungated findITerm Y] getNet]
-set cfg_net [[[find_instance u_clock_root.u_mux_cfg.u_mux] findITerm Y] getNet]
-lappend tap_nets $cfg_net
-# Build the trees with the wire values of M2 and M3, where the leaf nets route, so that
-# the leaves are sized for the slew that the routed wires give
-set_wire_rc -clock -layers {M2 M3}
-set options {}
-if {[info exists ::cts_options]} {
-  set options $::cts_options
-}
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
-  -buf_list $::env(CTS_BUF_CELLS) -root_buf $::env(CTS_TRUNK_CELL) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$options
 set_propagated_clock [all_clocks]
 
 # Balance with the wire values of M5, where the trunk, the hauls and the upper tree levels
@@ -144,7 +191,7 @@ size_tree_buffers $::env(CLOCK_SLEW_LIMIT) -placement
 
 # Head the cfg_clk tree with a buffer of its own, so that it can be delayed like a region
 lassign [[find_instance u_clock_root.u_mux_cfg.u_mux] getLocation] x y
-insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net [get_nets [$cfg_net getName]] \
+insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -net [get_nets [$cfg_net getName]] \
   -location [list [um $x] [um $y]] -buffer_name clock_tap_cfg -net_name clock_tap_cfg
 
 # Balance the branches to one insertion delay, cfg_clk included, so that the crossings
@@ -312,6 +359,23 @@ puts "Scan chains: $dropped buffers and inverters left without loads removed"
 
 # Hold the balanced tree, its nets included, while the data paths are repaired
 hold_clock_tree
+
+# Drive each regional gate's enable from the SLVT cell of twice the strength. The enable
+# from an ingress pin has about 160 ps to reach its gate, and timing repair leaves a gate's
+# enable alone, as it is a clock gating check.
+foreach gate $gates {
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set faster [string map {x1_ x2_ _75t_L _75t_SL} $master]
+  if {$faster ne $master && [get_lib_cells -quiet */$faster] ne ""} {
+    replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $faster
+    puts "Gate [gate_label $gate]: enable driver $master replaced by $faster"
+  }
+}
 
 # Repair slew, and setup and hold in both modes at both corners, keeping some hold in hand
 # for the routes

@@ -9,15 +9,25 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Clock tree
 export MIN_CLOCK_LAYER := M5
+export CTS_GATE_CELL := ICGx2_ASAP7_75t_SL
 export CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_L
 export CTS_BRANCH_CELL := BUFx8_ASAP7_75t_L
 export CTS_DELAY_CELL := BUFx4_ASAP7_75t_L
 export CTS_BUF_CELLS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_DELAY_STEP := 26
-export CTS_SPLIT_GAP := 40
-export CTS_CLUSTER_SIZE := 64
+export CTS_LEAF_CELL := BUFx16f_ASAP7_75t_L
+export CTS_MIDDLE_CELL := BUFx24_ASAP7_75t_L
+export CTS_LEAF_SIZE := 40
+export CTS_LEAF_SPAN := 40
+export CTS_MIDDLE_FANOUT := 12
+export CTS_MIDDLE_SPAN := 60
+export CTS_TAP_FANOUT := 8
+export CTS_TAP_SPAN := 100
+export CTS_HAUL_REPEAT := 120
 export CLOCK_SLEW_LIMIT := 45
 export HOLD_MARGIN := 10
+export ECO_HOLD_MARGIN := 5
+export ECO_SETUP_MARGIN := 5
 
 # Routing
 export ROUTING_ADJUSTMENT := 0.25
@@ -29,9 +39,10 @@ export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 cts: $(ROUTE_DIR)/cts.odb
-route: $(ROUTE_DIR)/final.odb
+route: $(ROUTE_DIR)/route.odb
+eco: $(ROUTE_DIR)/final.odb
 gds: $(ROUTE_DIR)/final.gds
 
 $(ROUTE_DIR)/cts.odb: export RESULTS_DIR := $(ROUTE_DIR)
@@ -41,14 +52,24 @@ $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/place.odb.sum flow/cts.tcl flow/clocks.tcl fl
   $(wildcard $(HOOK_DIR)/route_cts.tcl)
 	$(call run_stage,flow/cts.tcl,cts)
 
-$(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
-$(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
-$(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/cts.odb.sum flow/route.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ROUTE_DIR)/route.odb: export RESULTS_DIR := $(ROUTE_DIR)
+$(ROUTE_DIR)/route.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
+$(ROUTE_DIR)/route.odb: export LOG_DIR := $(ROUTE_DIR)/logs
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb.sum flow/route.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
   $(wildcard $(HOOK_DIR)/route_route.tcl)
 	$(call run_stage,flow/route.tcl,route)
 
-$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(ROUTE_DIR)/final.odb
+$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+
+# Timing repair on the routed layout, with the changed nets routed again
+$(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
+$(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
+$(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum flow/eco.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+  $(wildcard $(HOOK_DIR)/route_eco.tcl)
+	$(call run_stage,flow/eco.tcl,eco)
+
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.odb
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def.sum scripts/gds.py
 	@mkdir -p $(ROUTE_DIR)/logs

@@ -37,9 +37,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter $:
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/route_antenna.rpt]
 puts "Antenna violations after detailed route: $antennas"
 
-# Write the netlist before the fillers, which have no function
-write_verilog $::env(RESULTS_DIR)/final.v
-
 # Fill the rows. Decap cells are left out, because placed over finished wires they can
 # break spacing to them.
 filler_placement $::env(FILL_CELLS)
@@ -55,15 +52,15 @@ close $drc_report
 puts "Router rule check: $markers violations"
 
 # Save before extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/final.odb.new
-write_def $::env(RESULTS_DIR)/final.def.new
+write_db $::env(RESULTS_DIR)/route.odb.new
+write_def $::env(RESULTS_DIR)/route.def.new
 
 # Time the extracted layout in both modes at both corners
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+write_spef $::env(RESULTS_DIR)/route.spef
+read_spef $::env(RESULTS_DIR)/route.spef
 report_clock_tree $::env(REPORTS_DIR)/route_clock.rpt
 report_layout route
 
-file rename -force $::env(RESULTS_DIR)/final.def.new $::env(RESULTS_DIR)/final.def
-file rename -force $::env(RESULTS_DIR)/final.odb.new $::env(RESULTS_DIR)/final.odb
+file rename -force $::env(RESULTS_DIR)/route.def.new $::env(RESULTS_DIR)/route.def
+file rename -force $::env(RESULTS_DIR)/route.odb.new $::env(RESULTS_DIR)/route.odb
