@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the routed design to no router rule violation and no negative slack, unless signoff/pending lists it."""
+"""Hold the last layout stage to no router rule violation and no negative slack, unless signoff/pending lists it."""
 import re
 import sys
 from pathlib import Path
@@ -17,6 +17,7 @@ if pending_file.exists():
 print(f"check-route: {len(pending)} own open items in {pending_file}")
 
 failures = []
+missed = set()
 
 # Count router rule violations from the route log
 text = log.read_text() if log.exists() else ""
@@ -25,11 +26,13 @@ if not counts:
     sys.exit(f"check-route: FAIL, no router rule check in {log}")
 drc = int(counts[-1])
 print(f"FIGURE route_drc {drc}")
+if drc:
+    missed.add("route_drc")
 if drc and "route_drc" not in pending:
     failures.append(f"{drc} router rule violations")
 
 # Read setup and hold per scene and clock
-timing = reports / "route_timing.rpt"
+timing = reports / f"{log.stem}_timing.rpt"
 if not timing.exists():
     sys.exit(f"check-route: FAIL, {timing} is missing")
 rows = 0
@@ -45,10 +48,17 @@ for line in timing.read_text().splitlines():
     rows += 1
     key = f"route_{check}_{scene}_{clock}"
     print(f"FIGURE {key}_wns_ps {wns}")
+    if wns < 0:
+        missed.add(key)
     if wns < 0 and key not in pending:
         failures.append(f"{check} {scene} {clock} WNS {wns} ps, {failing} ends")
 if rows == 0:
     sys.exit(f"check-route: FAIL, no timing rows in {timing}")
+
+# Refuse a row of this check that no miss stands under any more
+missing = [key for key in pending if key.startswith("route_") and key not in missed]
+for key in missing:
+    failures.append(f"{key} is listed in {pending_file} but does not miss")
 
 if failures:
     print("check-route: FAIL, " + "; ".join(failures))

@@ -1,7 +1,7 @@
 # Project checks on the layout
 
 CHECKS_DIR    := $(BUILD)/checks
-CHECK_DEF     ?= $(BUILD)/flow/place.def
+CHECK_DEF     ?= $(BUILD)/flow/final.def
 CHECK_THREADS := 4
 CHECK_LIBS     = $(filter-out %fakeram_256x128.lib,$(LIB_FILES))
 CHECK_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -54,6 +54,96 @@ $(addprefix case-,$(CHECK_CASES)): case-%: $(CHECKS_DIR)/cases/%.def
 	  echo "case $*: FAIL, the check passed a bad layout"; exit 1; \
 	fi; \
 	if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(CHECKS_DIR)/cases/$*.log; then \
+	  echo "case $*: FAIL, the check failed for another reason"; exit 1; \
+	fi; \
+	echo "case $*: PASS, the check failed as expected"
+
+# Clock tree of the routed design, one layout session per corner. Point CLOCK_ODB and
+# CLOCK_SPEF at a copy to measure it instead.
+CLOCK_ODB     ?= $(BUILD)/flow/final.odb
+CLOCK_SPEF    ?= $(BUILD)/flow/final.spef
+CLOCK_DIR     ?= $(CHECKS_DIR)/clocks
+CLOCK_CORNERS := slow fast typical
+CLOCK_LIBS_slow     = $(LIB_FILES)
+CLOCK_LIBS_fast     = $(FAST_LIB_FILES)
+CLOCK_LIBS_typical  = $(subst _SS_,_TT_,$(LIB_FILES))
+CLOCK_CASES   := $(basename $(notdir $(wildcard tests/cases/clocks_*.tcl)))
+
+# Measure corner $(1) into folder $(2), with the Tcl edit $(3) applied first. A session that
+# fails leaves no table, which the judgement then counts as a miss.
+clock_session = start=$$(date +%s); \
+  if CLOCK_CORNER=$(1) CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) \
+    CLOCK_TABLE=$(2)/clocks_$(1).txt CLOCK_EDIT=$(3) \
+    $(call layout_script,$(CHECK_THREADS),scripts/clock_report.tcl) > $(2)/clocks_$(1).log 2>&1; then \
+    grep '^clock report:' $(2)/clocks_$(1).log; \
+    echo "check-clocks: corner $(1) measured in $$(( $$(date +%s) - start )) s"; \
+  else \
+    tail -5 $(2)/clocks_$(1).log; \
+    echo "check-clocks: corner $(1) failed after $$(( $$(date +%s) - start )) s, see $(2)/clocks_$(1).log"; \
+  fi
+
+# Measure every corner into folder $(1) with edit $(2), then judge the tables
+check_clocks = mkdir -p $(1) && rm -f $(1)/clocks_*.txt && \
+  $(foreach corner,$(CLOCK_CORNERS),{ $(call clock_session,$(corner),$(1),$(2)); } && ) \
+  python3 scripts/check_clocks.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(1)/clocks_$(corner).txt) \
+    --report $(1)/clock_check.rpt
+
+.PHONY: check-clocks check-clock-cases $(addprefix case-,$(CLOCK_CASES))
+
+# Hold the routed clock tree to its targets at every corner
+check-clocks: $(CLOCK_ODB)
+	@$(call check_clocks,$(CLOCK_DIR),)
+
+# Run the check on the routed design as each case's Tcl edit leaves it, which must fail for
+# the reason that the case names
+check-clock-cases: $(addprefix case-,$(CLOCK_CASES))
+
+$(addprefix case-,$(CLOCK_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
+	@set -o pipefail; mkdir -p $(CHECKS_DIR)/cases; \
+	reason="$$(sed -n 's/^# Expect: //p' $<)"; \
+	echo "case $*: expecting '$$reason'"; \
+	if ( $(call check_clocks,$(CHECKS_DIR)/cases/$*,$(abspath $<)) ) 2>&1 \
+	  | tee $(CHECKS_DIR)/cases/$*.log | sed 's/^/  /'; then \
+	  echo "case $*: FAIL, the check passed a bad clock tree"; exit 1; \
+	fi; \
+	if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(CHECKS_DIR)/cases/$*.log; then \
+	  echo "case $*: FAIL, the check failed for another reason"; exit 1; \
+	fi; \
+	echo "case $*: PASS, the check failed as expected"
+
+# Standard-cell power of the routed design, idle against full load, at the typical corner
+# that sign-off takes for power. Point POWER_LAYOUT at a copy to measure it instead.
+POWER_LAYOUT ?= $(ROUTE_DIR)
+POWER_DIR    ?= $(CHECKS_DIR)/power
+POWER_CORNER := TT
+POWER_LIBS    = $(subst _SS_,_$(POWER_CORNER)_,$(LIB_FILES))
+POWER_CASES  := $(basename $(notdir $(wildcard tests/cases/power_*.sed)))
+
+# Check the power of the layout in folder $(1), with options $(2)
+check_power = python3 scripts/power_ratio.py --netlist $(POWER_LAYOUT)/final.v --def $(POWER_LAYOUT)/final.def \
+  --spef $(POWER_LAYOUT)/final.spef --sdc $(SDC_FILE) --liberty $(POWER_LIBS) --corner $(POWER_CORNER) --lef $(SC_LEF) \
+  --macro-model $(CHECK_MACROS) --bench $(SIM_BENCH) --period $(SIM_PERIOD) --threads $(CHECK_THREADS) \
+  --simulate '$(POWER_SIMULATE)' --activity '$(POWER_ACTIVITY)' --analyze '$(POWER_ANALYZE)' --work $(1) $(2)
+
+.PHONY: check-power check-power-cases $(addprefix case-,$(POWER_CASES))
+
+# Simulate the idle and workload runs on the layout netlist and compare their power
+check-power: $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.spef
+	$(call check_power,$(POWER_DIR))
+
+# Run the check with each case's edit of the idle activity, which must fail for the reason
+# that the case names
+check-power-cases: $(addprefix case-,$(POWER_CASES))
+
+$(addprefix case-,$(POWER_CASES)): case-%: tests/cases/%.sed $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.spef
+	@set -o pipefail; mkdir -p $(POWER_DIR)/cases; \
+	reason="$$(sed -n 's/^# Expect: //p' $<)"; \
+	echo "case $*: expecting '$$reason'"; \
+	if $(call check_power,$(POWER_DIR)/cases/$*,--idle-edit $<) 2>&1 \
+	  | tee $(POWER_DIR)/cases/$*.log | sed 's/^/  /'; then \
+	  echo "case $*: FAIL, the check passed a bad activity file"; exit 1; \
+	fi; \
+	if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(POWER_DIR)/cases/$*.log; then \
 	  echo "case $*: FAIL, the check failed for another reason"; exit 1; \
 	fi; \
 	echo "case $*: PASS, the check failed as expected"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a layout netlist with scan_out turned from a top port into a wire."""
+"""Copy a netlist with scan_out turned from a top port into a wire."""
 import re
 import sys
 

@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+# Idle to full-load power ratio of a layout
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import layout_sim
+from layout_sim import CheckError
+
+LIMIT_PERCENT = 15.0
+MIN_ACTIVITY_SHARE = 0.95
+MAX_BARE_NET_SHARE = 0.01
+BENCH_TOP = "raisin_voq_tb"
+DUT_INSTANCE = "dut"
+STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
+REPORT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_report.tcl")
+
+# Both runs are measured over the window that the testbench prints. The workload's opens when
+# every port has moved eight flits each way and closes when the first sender has sent its last
+# flit, so every port is at full rate throughout. The idle run's opens 50 cycles after every
+# port is up and holds all its credits, and lasts 2200 cycles. Neither holds reset or bring-up,
+# in which every regional gate is open.
+RUNS = (("idle", "idle"), ("full", "workload"))
+
+
+def copy_inputs(options, work):
+    """Copy the layout views, so that a flow run beside the check can't change them halfway."""
+    folder = os.path.join(work, "layout")
+    os.makedirs(folder, exist_ok=True)
+    copies = {"def": layout_sim.copy_layout(options.def_path, folder)}
+    for key, path in (("netlist", options.netlist), ("spef", options.spef)):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise CheckError(f"no {key} at {path}")
+        copies[key] = os.path.join(folder, os.path.basename(path))
+        shutil.copyfile(path, copies[key])
+    with open(copies["spef"], errors="replace") as source:
+        head = source.read(4096)
+    if not head.startswith("*SPEF"):
+        raise CheckError(f"{options.spef} is not SPEF")
+    return copies
+
+
+def bench_lines(lines):
+    return [line for line in lines if line.startswith(("[", "FIGURE ", "BENCH", "ERROR"))]
+
+
+def figure(lines, name):
+    values = [line.split()[2] for line in lines if line.startswith(f"FIGURE {name} ")]
+    if len(values) != 1:
+        raise CheckError(f"the run printed FIGURE {name} {len(values)} times")
+    return float(values[0])
+
+
+def read_activity_header(path):
+    """Duration of a SAIF file in picoseconds."""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise CheckError(f"the run wrote no activity ({path})")
+    with open(path, errors="replace") as source:
+        head = source.read(4096)
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\s*\)", head)
+    duration = re.search(r"\(DURATION\s+(\d+)\s*\)", head)
+    if not (scale and duration):
+        raise CheckError(f"{path} has no TIMESCALE or DURATION")
+    unit_ps = int(scale.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}[scale.group(2)]
+    return int(duration.group(1)) * unit_ps
+
+
+def instance_cells(netlist, cells):
+    """Cell of every instance in the netlist, with the input and output pins of its Liberty view."""
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    pins = {}
+    for name, cell in cells.items():
+        directions = {pin: group.get("direction") for pin, group in cell["pins"].items()}
+        pins[name] = ({pin for pin, way in directions.items() if way == "input"},
+                      {pin for pin, way in directions.items() if way == "output"})
+    instances = {}
+    for line in open(netlist):
+        match = pattern.match(line)
+        if match and match.group(1) in pins:
+            instances[match.group(2).lstrip("\\")] = pins[match.group(1)]
+    return instances
+
+
+def read_unknowns(path, instances):
+    """Count the unknowns of a SAIF file, and list the cells whose output is unknown for a time
+    while one of their inputs switches, where an unknown may hide switching."""
+    entry = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)")
+    stack = []
+    seen = {}
+    entries = 0
+    unknown = 0
+    for line in open(path, errors="replace"):
+        line = line.strip()
+        if line.startswith("(INSTANCE "):
+            stack.append(re.sub(r"\\(.)", r"\1", line.split(None, 1)[1]))
+            continue
+        if line in ("(NET", "(SAIFILE"):
+            stack.append(None)
+            continue
+        if line == ")":
+            if stack:
+                stack.pop()
+            continue
+        match = entry.fullmatch(line)
+        if not match:
+            continue
+        entries += 1
+        unknown += int(match.group(4)) > 0
+        scope = next((name for name in reversed(stack) if name), None)
+        if scope in instances:
+            seen.setdefault(scope, {})[match.group(1)] = (int(match.group(4)) > 0, int(match.group(5)) > 0)
+    if entries == 0:
+        raise CheckError(f"{path} holds no activity")
+    hiding = []
+    for name, pins in seen.items():
+        inputs, outputs = instances[name]
+        if any(pins.get(pin, (False, False))[0] for pin in outputs) and \
+                any(pins.get(pin, (False, False))[1] for pin in inputs):
+            hiding.append(name)
+    return entries, unknown, sorted(hiding)
+
+
+def simulate_window(options, name, test, files):
+    """Run the test whole for its window and verdict, then again with activity over that window."""
+    folder = os.path.join(options.work, name)
+    plusargs = [f"+test={test}", f"+period_ns={options.period}"]
+    settings = dict(threads=options.threads, seed=options.seed)
+    template = options.simulate.replace("{threads}", str(options.threads)).replace("{seed}", str(options.seed))
+
+    # Run the test whole
+    whole = os.path.join(folder, "whole")
+    os.makedirs(whole, exist_ok=True)
+    status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, whole, plusargs, options.timeout)
+    printed = bench_lines(lines)
+    errors = [line for line in printed if line.startswith("ERROR")]
+    if status != 0 or not printed or printed[-1] != "BENCH PASS" or errors:
+        layout_sim.tail(lines)
+        raise CheckError(f"the {test} run did not pass on the layout netlist (exit {status}, see {log})")
+    start_ns = figure(printed, f"{test}_start_ns")
+    end_ns = figure(printed, f"{test}_end_ns")
+    if end_ns <= start_ns:
+        raise CheckError(f"the {test} window is empty ({start_ns:.0f} to {end_ns:.0f} ns)")
+    for line in printed:
+        if line.startswith(("FIGURE", "BENCH")) or "window of" in line:
+            print(f"  {line}")
+
+    # Run it again, cut at the window's end, with activity from its start. The window is known
+    # only once a run has printed it. The second run takes the same course as the first, because
+    # netlist, bench and seed are the same, and its printed lines are held to that.
+    windowed = os.path.join(folder, "window")
+    os.makedirs(windowed, exist_ok=True)
+    activity = os.path.abspath(os.path.join(windowed, f"{name}.saif"))
+    if os.path.exists(activity):
+        os.remove(activity)
+    start_ps = int(round(start_ns * 1000))
+    stop_ps = int(round(end_ns * 1000))
+    recording = options.activity.format(activity=activity, scope=f"{BENCH_TOP}.{DUT_INSTANCE}",
+                                        start=start_ps, stop=stop_ps, **settings)
+    status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, windowed, plusargs + [recording],
+                                             options.timeout)
+    again = bench_lines(lines)
+    if not again or again != printed[:len(again)] or f"FIGURE {test}_start_ns {start_ns:.0f}" not in again:
+        layout_sim.tail(lines)
+        raise CheckError(f"the {test} run took another course when its activity was recorded (see {log})")
+
+    # Hold the recorded time to the window. The run ends at its last event before the window
+    # closes, which can be up to a clock period early.
+    duration_ps = read_activity_header(activity)
+    short_ps = (stop_ps - start_ps) - duration_ps
+    if not 0 <= short_ps <= options.period * 1000:
+        raise CheckError(f"the {test} activity covers {duration_ps / 1000:.1f} ns of a "
+                         f"{end_ns - start_ns:.0f} ns window")
+    return activity, start_ns, end_ns, duration_ps
+
+
+def edit_activity(activity, script):
+    edited = activity.replace(".saif", "_edited.saif")
+    with open(edited, "w") as out:
+        result = subprocess.run(["sed", "-f", script, activity], stdout=out)
+    if result.returncode != 0:
+        raise CheckError(f"sed -f {script} failed")
+    with open(activity, "rb") as first, open(edited, "rb") as second:
+        if first.read() == second.read():
+            raise CheckError(f"the edit {script} changed nothing")
+    return edited
+
+
+def report_power(options, name, activity, copies):
+    """Standard-cell power and annotation counts from one session of the layout tool."""
+    folder = os.path.join(options.work, name)
+    table = os.path.abspath(os.path.join(folder, "power.json"))
+    if os.path.exists(table):
+        os.remove(table)
+    environment = dict(os.environ,
+                       POWER_LIBS=" ".join(options.liberty),
+                       POWER_DEF=os.path.abspath(copies["def"]),
+                       POWER_SDC=os.path.abspath(options.sdc),
+                       POWER_SPEF=os.path.abspath(copies["spef"]),
+                       POWER_SAIF=activity,
+                       POWER_SCOPE=f"{BENCH_TOP}/{DUT_INSTANCE}",
+                       POWER_JSON=table)
+    for key in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
+        if not environment.get(key):
+            raise CheckError(f"{key} is not set")
+    command = options.analyze.format(script=REPORT_SCRIPT, threads=options.threads)
+    log = os.path.join(folder, "power.log")
+    with open(log, "w") as out:
+        result = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT, env=environment)
+    with open(log, errors="replace") as source:
+        lines = source.read().splitlines()
+    if result.returncode != 0 or "power report: done" not in lines or not os.path.isfile(table):
+        layout_sim.tail(lines, 8)
+        raise CheckError(f"the {name} power report did not finish (exit {result.returncode}, see {log})")
+
+    # Read the counts
+    text = "\n".join(lines)
+    macros = re.search(r"^power report: macros (\d+)$", text, re.M)
+    nets = re.search(r"^power report: nets (\d+)$", text, re.M)
+    bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers", text, re.M)
+    if not (macros and nets and bare and partial):
+        raise CheckError(f"the {name} power report lacks its counts (see {log})")
+    sources = {}
+    block = text.split("power report: activity annotation\n", 1)[-1].splitlines()
+    for line in block:
+        row = re.fullmatch(r"(\w[\w ]*?)\s+(\d+)", line.strip())
+        if not row:
+            break
+        sources[row.group(1)] = int(row.group(2))
+    if "unannotated" not in sources:
+        raise CheckError(f"the {name} power report lacks the activity annotation (see {log})")
+
+    # Read the groups
+    try:
+        with open(table) as source:
+            groups = json.load(source)
+        totals = {group: float(groups[group]["total"]) for group in STANDARD_GROUPS + ("Macro", "Pad", "Total")}
+    except (ValueError, KeyError, TypeError) as problem:
+        raise CheckError(f"the {name} power table can't be read ({problem})")
+    return {"macros": int(macros.group(1)), "nets": int(nets.group(1)),
+            "bare_nets": int(bare.group(1)) + int(partial.group(1)), "sources": sources, "totals": totals,
+            "log": log}
+
+
+def judge_report(name, report):
+    """Standard-cell power in watts, once the report is seen to cover the layout."""
+    sources = report["sources"]
+    pins = sum(sources.values())
+    annotated = pins - sources["unannotated"]
+    if annotated == 0:
+        raise CheckError(f"no pin of the {name} run took activity from its file")
+    if annotated < MIN_ACTIVITY_SHARE * pins:
+        raise CheckError(f"only {annotated} of {pins} pins of the {name} run took activity, "
+                         f"under {MIN_ACTIVITY_SHARE:.0%}")
+    if report["nets"] == 0 or report["bare_nets"] > MAX_BARE_NET_SHARE * report["nets"]:
+        raise CheckError(f"{report['bare_nets']} of {report['nets']} nets have no parasitics")
+    if report["macros"] == 0 or report["totals"]["Macro"] <= 0:
+        raise CheckError(f"the {name} report found no macro to leave out")
+    totals = report["totals"]
+    standard = sum(totals[group] for group in STANDARD_GROUPS)
+    rest = totals["Total"] - totals["Macro"] - totals["Pad"]
+    if standard <= 0 or abs(standard - rest) > 0.001 * totals["Total"]:
+        raise CheckError(f"the {name} groups don't add up ({standard:.6g} W against {rest:.6g} W)")
+    return standard, annotated, pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="power corner, macros included")
+    parser.add_argument("--corner", required=True, help="name of the power corner, for the report")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--macro-model", nargs="+", required=True)
+    parser.add_argument("--bench", nargs="+", required=True)
+    parser.add_argument("--period", type=float, required=True, help="core_clk period in ns")
+    parser.add_argument("--simulate", required=True, help="command with {files}, {top}, {args}, {threads}, {seed}")
+    parser.add_argument("--activity", required=True, help="options with {activity}, {scope}, {start}, {stop} in ps")
+    parser.add_argument("--analyze", required=True, help="command with {script} and {threads}")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--idle-edit", help="sed script applied to the idle activity")
+    options = parser.parse_args()
+    clock = layout_sim.Stopwatch("check-power")
+
+    try:
+        # Take the layout and model its cells
+        os.makedirs(options.work, exist_ok=True)
+        copies = copy_inputs(options, options.work)
+        clock.lap(f"copied the netlist, DEF and SPEF of {os.path.dirname(options.def_path) or '.'}")
+        models, cells = layout_sim.write_models(copies["netlist"], options.work, options.liberty, options.lef,
+                                                options.macro_model)
+        clock.lap(f"wrote {len(cells)} cell models from Liberty")
+        instances = instance_cells(copies["netlist"], cells)
+        bench = [path for path in options.bench if path not in options.macro_model]
+        files = [models] + options.macro_model + [copies["netlist"]] + bench
+
+        # Simulate and report each run
+        results = {}
+        for name, test in RUNS:
+            activity, start_ns, end_ns, duration_ps = simulate_window(options, name, test, files)
+            clock.lap(f"{name}: ran test={test} twice, activity over {duration_ps / 1000:.1f} ns "
+                      f"from {start_ns:.0f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
+            if name == "idle" and options.idle_edit:
+                activity = edit_activity(activity, options.idle_edit)
+                clock.lap(f"{name}: edited the activity with {options.idle_edit}")
+
+            # Refuse unknowns that may hide idle switching. Unknowns at full load only lower the
+            # full figure, which makes the ratio worse, so they are counted and passed.
+            entries, unknown, hiding = read_unknowns(activity, instances)
+            clock.lap(f"{name}: {unknown} of {entries} pins and nets unknown for a time, {len(hiding)} cells "
+                      f"with an unknown output while an input switches")
+            if name == "idle" and hiding:
+                raise CheckError(f"{len(hiding)} cells of the idle run have an unknown output while an input "
+                                 f"switches, so their activity is not known (first {hiding[0]})")
+
+            # Report the standard-cell power
+            report = report_power(options, name, activity, copies)
+            standard, annotated, pins = judge_report(name, report)
+            totals = report["totals"]
+            clock.lap(f"{name}: standard cells {standard * 1e3:.3f} mW (sequential "
+                      f"{totals['Sequential'] * 1e3:.3f}, combinational {totals['Combinational'] * 1e3:.3f}, "
+                      f"clock {totals['Clock'] * 1e3:.3f}), {report['macros']} macros "
+                      f"{totals['Macro'] * 1e3:.3f} mW left out, activity on {annotated} of {pins} pins, "
+                      f"{report['bare_nets']} of {report['nets']} nets without parasitics")
+            results[name] = standard
+    except (CheckError, ValueError, OSError) as problem:
+        print(f"check-power: FAIL, {problem} ({clock.total():.0f} s)")
+        return 1
+
+    # Judge the ratio
+    idle, full = results["idle"], results["full"]
+    percent = 100.0 * idle / full
+    summary = (f"idle {idle * 1e3:.3f} mW is {percent:.2f}% of full load {full * 1e3:.3f} mW, "
+               f"standard cells at {options.corner}")
+    if percent > LIMIT_PERCENT:
+        print(f"check-power: FAIL, {summary}, over the {LIMIT_PERCENT:.0f}% limit ({clock.total():.0f} s)")
+        return 1
+    print(f"check-power: PASS, {summary}, limit {LIMIT_PERCENT:.0f}% ({clock.total():.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
