@@ -63,7 +63,7 @@ $(RESULTS_DIR)/scan.odb: $(RESULTS_DIR)/pdn.odb.sum flow/scan_swap.tcl flow/comm
 $(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/scan.odb.sum flow/place.tcl flow/common.tcl $(SDC_FILE)
 	$(call run_stage,flow/place.tcl,place)
 
-$(RESULTS_DIR)/place.def: $(RESULTS_DIR)/place.odb
+$(RESULTS_DIR)/place.def: $(RESULTS_DIR)/place.odb ;
 
 # Draw the placed layout, in OpenROAD because the layout tool draws no pictures
 picture: $(REPORTS_DIR)/placed.png

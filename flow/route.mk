@@ -59,7 +59,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb.sum flow/route.tcl flow/clocks.tcl 
   $(wildcard $(HOOK_DIR)/route_route.tcl)
 	$(call run_stage,flow/route.tcl,route)
 
-$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb ;
 
 # Timing repair on the routed layout, with the changed nets routed again
 $(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
@@ -69,7 +69,7 @@ $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum flow/eco.tcl flow/clocks.tcl 
   $(wildcard $(HOOK_DIR)/route_eco.tcl)
 	$(call run_stage,flow/eco.tcl,eco)
 
-$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.odb
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.odb ;
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def.sum scripts/gds.py
 	@mkdir -p $(ROUTE_DIR)/logs
