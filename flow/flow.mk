@@ -41,7 +41,7 @@ export SCAN_CHAINS := 16
 export PICTURE_WIDTH := 480
 
 # Stages
-.PHONY: synth floorplan pdn scan place picture
+.PHONY: synth floorplan pdn scan place picture picture-routed
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
 pdn: $(RESULTS_DIR)/pdn.odb
@@ -70,7 +70,16 @@ picture: $(REPORTS_DIR)/placed.png
 
 $(REPORTS_DIR)/placed.png: $(RESULTS_DIR)/place.def flow/picture.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	PICTURE_STAGE=place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1
+	test -s $@
+
+picture-routed: $(REPORTS_DIR)/routed.png
+
+$(REPORTS_DIR)/routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
+	rm -f $@
+	PICTURE_STAGE=final PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/picture_routed.log 2>&1
 	test -s $@
 
 # Content stamps: a stage runs again only when the checkpoint before it has changed
