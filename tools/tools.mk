@@ -76,7 +76,7 @@ equiv: $(BUILD)/flow/synth.v
 # allows because it keeps every register name. The chains exist in the layout alone, so the
 # second job takes scan_out off both netlists.
 FINAL_NETLIST ?= $(BUILD)/flow/final.v
-FINAL_SYNTH_NETLIST ?= $(RESULTS_DIR)/synth.v
+FINAL_SYNTH_NETLIST ?= $(BUILD)/flow/synth.v
 FINAL_SYNTH_STAGES ?= $(RESULTS_DIR)/synth_stages
 EQUIV_FINAL_DIR = $(RESULTS_DIR)/equiv_final
 EQUIV_FINAL_WALL_S ?= 600
