@@ -88,6 +88,14 @@ global_route -start_incremental
 hold_clock_tree
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+
+# Repair slew and load on the extracted wires, the scan enable tree included, then read
+# the constraints again to hold scan_en and test_mode once more
+foreach mode {func shift} {
+  read_sdc -mode $mode flow/electrical.sdc
+}
+repair_design
+read_modes
 release_placement $masters
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
@@ -121,6 +129,12 @@ read_spef $::env(RESULTS_DIR)/final.spef
 read_modes
 report_clock_tree $::env(REPORTS_DIR)/eco_clock.rpt
 report_layout eco
+
+# Report slew and load, the scan enable tree included
+foreach mode {func shift} {
+  read_sdc -mode $mode flow/electrical.sdc
+}
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
 
 file rename -force $::env(RESULTS_DIR)/final.def.new $::env(RESULTS_DIR)/final.def
 file rename -force $::env(RESULTS_DIR)/final.odb.new $::env(RESULTS_DIR)/final.odb

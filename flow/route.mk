@@ -28,6 +28,7 @@ export CLOCK_SLEW_LIMIT := 45
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 export ECO_SETUP_MARGIN := 5
+export REPAIR_MAX_SLEW := 300
 
 # Routing
 export ROUTING_ADJUSTMENT := 0.25
@@ -65,7 +66,7 @@ $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb ;
 $(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
 $(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
 $(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum flow/eco.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum flow/eco.tcl flow/electrical.sdc flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
   $(wildcard $(HOOK_DIR)/route_eco.tcl)
 	$(call run_stage,flow/eco.tcl,eco)
 
