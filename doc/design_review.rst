@@ -103,8 +103,10 @@ are described in the document Protocol models.
      - The ICG needs 52 ps of setup and the gates run ahead of the leaves by
        up to 250 ps, so ``ing_valid`` has 162 ps to reach its gate, not 240 ps.
      - minor
-     - The budgets are restated, gate to mean leaf is held to 250 ps, regional
-       trees are hauled on wide M7, and no egress credit enable path remains.
+     - The budgets are restated, regional trees are hauled on wide M7 and
+       built in two levels, the gates and their enable drivers are SLVT, and no
+       egress credit enable path remains. Gate to mean leaf is 212 ps to 229 ps
+       at TT but 281 ps to 304 ps at SS, where the gating checks still pass.
      - clock report (gate to leaf per region), gating-check slack of each
        regional gate in sign-off timing
    * - DR11

@@ -32,7 +32,10 @@ Clocks
 The crossings between core_clk and cfg_clk are timed, with no synchronizers, so
 the block assumes that the rising edges of the two clocks coincide at its pins.
 Any offset between them there comes out of the 60 ps skew budget of the crossing
-registers. Insertion delay inside the block is at most 380 ps on both clocks.
+registers. The insertion delay inside the block is targeted at 380 ps on both
+clocks. In the final layout it is 269 ps to 312 ps at the typical corner and
+363 ps to 416 ps at the slow corner, so plan the chip's clock tree for the
+slow-corner figure.
 The AXI4-Lite ports are timed against cfg_clk at the boundary, and your
 AXI4-Lite master must run on cfg_clk or its phase.
 

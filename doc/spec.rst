@@ -752,17 +752,40 @@ Clock tree
      - 40 ps
 
 The trunk runs from the pins down the channel of pair 2 to the root and is
-built by script from placed buffers. Each gated net gets a separate tree, hauled
-to its region on wide M7 before it branches. The regional trees are then
-balanced to one insertion delay, and the cfg_clk tree and the ungated core
-branch are built to that same delay, so that the crossing registers meet the
-skew target. The project's clock report gives trunk arrival at each gate and
-insertion delay and skew per region, at each corner.
+built by script from placed buffers: one strong buffer in the middle of the
+gate cluster drives all 17 regional gates. The regional gates are the SLVT
+ICG, whose enable setup at SS is about 6 ps shorter than the LVT cell's, and
+each gate's enable is driven by an SLVT OR gate.
 
-The first routed pass met the trunk targets (116 ps to the gates, within
-1.8 ps) but its regional trees took about 355 ps from gate to leaf, so the
-insertion delay came to 448 to 505 ps at SS. The run records give the
-figures and the next steps.
+Below each gate the tree is built by script in two levels, from the registers
+up. The registers are cut into compact groups of at most 40, no wider than
+40 um, by halving along the longer side, and each group gets a leaf buffer at
+its center. The leaf buffers are grouped the same way, at most 12 to a group
+and no wider than 60 um, under middle buffers. An ingress port's registers
+spread from the west edge over its SRAM column to the crossbar, so its middle
+buffers form several groups, at most 8 to a group and no wider than 100 um.
+Each group gets a tap beside it and a haul on wide M5 to M7 wires from a buffer
+beside the gate, with a repeater halfway on a haul longer than 120 um. The
+ungated core branch and cfg_clk get the same two levels. The clock tree
+builder's own binary trees took four levels and about 180 ps below an ingress
+tap, where the two levels take about 80 ps.
+
+The taps are balanced to one insertion delay with delay buffers at the tree
+stage and again on the global routes. After detailed routing the ECO stage
+balances every middle buffer to the slowest one on the extracted wires, which
+brings the skew within its target, and then repairs hold, setup and slew.
+Slew repair there treats ``scan_en`` and ``test_mode`` as free, because case
+analysis holds them constant in both modes and the timer would give their
+nets no edge. The
+project's clock report gives trunk arrival at each gate, gate-to-leaf delay,
+insertion delay and skew per region at the slow, fast and typical corners.
+Its figures are nominal arrivals, the mean of the early and late arrival under
+the 5% derates. The README gives the latest figures.
+
+Insertion delay stays above 380 ps at SS. About 100 ps of it lies before the
+gates (pin, test multiplexer, trunk), and the haul from a cluster of gates at
+the band's top to registers spread over the die takes 60 ps to 110 ps more.
+At the typical and fast corners the targets are met.
 
 
 Power grid

@@ -9,3 +9,10 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 005,2026-12-23,as 005a with port and scan input buffers,place,54.1,0,1.2,12604,,18517,121143,67.9
 006,2026-12-24,88fb466 (RTL of 9b98f80),place,49.2,0,0.8,,,18178,117739,67.6
 007,2026-12-24,96d9b4b,route,-26.4,-172.4,-9.0,,0,19994,137589,70.7
+009,2026-12-24,whole sign-off of the layout of run 007,signoff,-43.1,-364.2,-16.2,,0,19994,137589,70.7
+010a,2026-12-24,layout of run 007 with the ECO stage,eco,-40.0,-370.4,9.8,,0,20063,138472,70.8
+010b,2026-12-24,two-level regional trees with the ECO stage,eco,-3.1,-4.5,9.8,,0,20200,139646,71.0
+010c,2026-12-24,as 010b with middle buffers balanced in the ECO stage,eco,-19.5,-196.3,5.6,,0,20231,140004,71.1
+010d,2026-12-24,as 010c with haul repeaters and SLVT enable drivers,eco,-24.9,-137.7,9.2,,0,20166,139166,70.9
+010e,2026-12-24,as 010d with SLVT regional gates,eco,1.0,0,10.0,,0,20181,139043,71.0
+011,2026-12-24,a5293f9,eco,3.3,0,9.8,,0,20194,139124,71.0
