@@ -16,3 +16,6 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 010d,2026-12-24,as 010c with haul repeaters and SLVT enable drivers,eco,-24.9,-137.7,9.2,,0,20166,139166,70.9
 010e,2026-12-24,as 010d with SLVT regional gates,eco,1.0,0,10.0,,0,20181,139043,71.0
 011,2026-12-24,a5293f9,eco,3.3,0,9.8,,0,20194,139124,71.0
+012,2026-12-24,whole sign-off of the layout of run 011,signoff,4.3,0,9.6,,0,20194,139124,71.0
+013,2026-12-24,476b4ad with whole sign-off (pass; sign-off setup +5.7 ps),signoff,3.3,0,9.8,,0,20195,139140,71.0
+014,2026-12-24,CI on a clean clone of 3b657f7,eco,3.3,0,9.8,,0,20195,139140,71.0
