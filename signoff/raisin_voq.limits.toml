@@ -80,3 +80,9 @@ max = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Outline at a starting utilization of 63%, from the synthesized cells and
+# macros of the frozen RTL (core 249.5 x 240.8 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 62500
