@@ -6,6 +6,9 @@ create_clock -name cfg_clk -period 1818 -waveform {0 909} [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Hold every clock tree pin to the sign-off's 60 ps clock-pin slew at every corner, the slow one included.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Functional mode selects the chip clocks and closes the scan path, so scan_clk and the shift paths carry nothing here.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

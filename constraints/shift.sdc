@@ -5,6 +5,9 @@ create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Hold every clock tree pin to the sign-off's 60 ps clock-pin slew at every corner, the slow one included.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Shift mode passes scan_clk through both clock multiplexers and holds every regional gate open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

@@ -753,9 +753,14 @@ Clock tree
 
 The trunk runs from the pins down the channel of pair 2 to the root and is
 built by script from placed buffers: one strong buffer in the middle of the
-gate cluster drives all 17 regional gates. The regional gates are the SLVT
-ICG, whose enable setup at SS is about 6 ps shorter than the LVT cell's, and
-each gate's enable is driven by an SLVT OR gate.
+gate cluster drives all 17 regional gates. The channel has no cell rows, so
+the test multiplexers stay at the root, and the pin's 88 um wire to them is
+driven by the parent. The test multiplexers, the trunk and every buffer of the
+tree are SLVT cells, which took about 12% off the insertion delay at SS for a
+fraction of a percent of the cells. The regional gates are the SLVT ICG of
+drive 5. Their enable setup at SS is about 6 ps shorter than the LVT cell's,
+and the drive keeps the edge at the haul buffers of a gate with seven hauls
+within the slew limit. Each gate's enable is driven by an SLVT OR gate.
 
 Below each gate the tree is built by script in two levels, from the registers
 up. The registers are cut into compact groups of at most 40, no wider than
@@ -766,9 +771,23 @@ spread from the west edge over its SRAM column to the crossbar, so its middle
 buffers form several groups, at most 8 to a group and no wider than 100 um.
 Each group gets a tap beside it and a haul on wide M5 to M7 wires from a buffer
 beside the gate, with a repeater halfway on a haul longer than 120 um. The
-ungated core branch and cfg_clk get the same two levels. The clock tree
+ungated core branch and cfg_clk get the same levels and hauls from their own
+heads, because their registers spread over the die too. The clock tree
 builder's own binary trees took four levels and about 180 ps below an ingress
 tap, where the two levels take about 80 ps.
+
+Each SRAM is clocked by a buffer of its own beside its clock pin, driven from
+the tap net of the nearest middle buffer of its region. It is therefore
+clocked at the time of the middle buffers' outputs, one buffer ahead of the
+registers of its region. The macro's hold time of 50 ps otherwise needs two or
+three hold buffers on each data input at FF, and its 50 ps setup time leaves
+room on the write paths, which start at registers beside the column.
+
+Scan chains are reordered after the tree so that registers of one leaf buffer
+follow each other, and so do leaf buffers of one middle buffer and middle
+buffers of one tap. A shift path between two leaves sees the 5% derates on
+both branches below their common point, so the fewer such links and the lower
+their common point, the fewer hold buffers the shift mode needs.
 
 The taps are balanced to one insertion delay with delay buffers at the tree
 stage and again on the global routes. After detailed routing the ECO stage
@@ -782,10 +801,20 @@ insertion delay and skew per region at the slow, fast and typical corners.
 Its figures are nominal arrivals, the mean of the early and late arrival under
 the 5% derates. The README gives the latest figures.
 
-Insertion delay stays above 380 ps at SS. About 100 ps of it lies before the
-gates (pin, test multiplexer, trunk), and the haul from a cluster of gates at
-the band's top to registers spread over the die takes 60 ps to 110 ps more.
-At the typical and fast corners the targets are met.
+Every pin of the clock tree, from the clock pins through the test multiplexers,
+the regional gates and the buffers to the register and SRAM clock pins, must
+see an edge of at most 60 ps in both modes and at every corner. Sign-off holds
+the register clock pins to 60 ps at the typical corner only. The tree is held
+to the same figure at the slow corner, where its edges are slowest, so that it
+meets the typical bar with room. On the final layout of run 013 the register
+clock pins read at most 50.5 ps at TT and 64.1 ps at SS, about 1.27 times as
+much, so a tree that meets 60 ps at SS reaches about 47 ps at TT. The kit's
+flops accept clock edges up to 320 ps, and at SS their clock-to-output delay
+grows by only about 6 ps between 40 ps and 80 ps of clock slew, so the limit
+comes from the sign-off bar and not from the cells. The constraints of both
+modes set it with ``set_max_transition -clock_path``, and the project's clock
+slew check (``make check-clock-slew``) reads it there and measures every pin of
+the tree on the extracted layout at SS, TT and FF.
 
 
 Power grid

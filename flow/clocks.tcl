@@ -79,7 +79,7 @@ proc clock_region {iterm {by region}} {
       return $name
     }
     if {$branch eq ""} {
-      regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core|cfg)} $name -> branch
+      regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core[a-l]?|cfg[a-l]?)} $name -> branch
     }
     if {[string match ICG* [[$source getMaster] getName]]} {
       if {$by eq "branch" && $branch ne ""} {
@@ -142,6 +142,9 @@ proc region_means {sinks scene {sample 60}} {
       if {![[[$iterm getInst] getMaster] isBlock]} {
         lappend flops $iterm
       }
+    }
+    if {![llength $flops]} {
+      continue
     }
     set step [expr {max(1, [llength $flops] / $sample)}]
     set sum 0.0
@@ -246,7 +249,7 @@ proc branch_heads {{level branch}} {
       if {[string match clock_middle* [$inst getName]]} {
         dict set heads [string map {\\ ""} [$inst getName]] [$inst findITerm A]
       }
-    } elseif {[regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core|cfg)} [$inst getName] -> branch]} {
+    } elseif {[regexp {^clock_tap_((?:ing|egr)[0-9][a-l]?|mx[a-l]?|core[a-l]?|cfg[a-l]?)} [$inst getName] -> branch]} {
       dict set heads $branch [$inst findITerm A]
     }
   }

@@ -26,11 +26,78 @@ set mux [find_instance u_clock_root.u_mux_core.u_mux]
 set root_net [get_nets [[[$mux findITerm Y] getNet] getName]]
 set gates [regional_gates]
 
-# Use the SLVT gate of the same size for every region, whose enable setup at the slow
-# corner is about 6 ps shorter. The gates stand fixed in their cluster, so a larger one
-# would overlap its neighbour.
+# Use a stronger SLVT gate for every region. SLVT shortens the enable setup at the slow
+# corner by about 6 ps, and the ICGx2 that synthesis gives left an edge over 100 ps at the
+# haul buffers of a gate with seven hauls.
 foreach gate $gates {
   replace_cell [get_cells [string map {\\ ""} [$gate getName]]] $::env(CTS_GATE_CELL)
+}
+
+# Drive each regional gate's enable from the SLVT cell of twice the strength. The enable
+# from an ingress pin has about 160 ps to reach its gate, and timing repair leaves a gate's
+# enable alone, as it is a clock gating check.
+foreach gate $gates {
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set faster [string map {x1_ x2_ _75t_L _75t_SL} $master]
+  if {$faster ne $master && [get_lib_cells -quiet */$faster] ne ""} {
+    replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $faster
+    puts "Gate [gate_label $gate]: enable driver $master replaced by $faster"
+  }
+}
+
+# Pack each fixed row of gates and enable drivers again around its centre, one site apart,
+# since the larger gates overlap their neighbours
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row_y [lsort -unique [lmap gate $gates {lindex [$gate getLocation] 1}]] {
+  set row_cells {}
+  foreach gate $gates {
+    set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+    foreach inst [list $gate [expr {$driver eq "NULL" ? "" : [$driver getInst]}]] {
+      if {$inst ne "" && [lindex [$inst getLocation] 1] == $row_y} {
+        lappend row_cells [list [lindex [$inst getLocation] 0] $inst]
+      }
+    }
+  }
+  set row_cells [lmap entry [lsort -integer -index 0 $row_cells] {lindex $entry 1}]
+  set left [lindex [[lindex $row_cells 0] getLocation] 0]
+  set right [[[lindex $row_cells end] getBBox] xMax]
+  set width [expr {-$site}]
+  foreach inst $row_cells {
+    incr width [expr {[[$inst getMaster] getWidth] + $site}]
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && [lindex [$inst getLocation] 1] == $row_y &&
+        [lsearch -exact $row_cells $inst] < 0} {
+      lappend taken [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set at [expr {$left + $site * (($right - $left - $width) / 2 / $site)}]
+  foreach inst $row_cells {
+    set cell_width [[$inst getMaster] getWidth]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span low high
+      if {$at < $high && $at + $cell_width > $low} {
+        set at [expr {$left + $site * int(ceil(($high - $left) / double($site)))}]
+      }
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $at $row_y
+    $inst setPlacementStatus FIRM
+    incr at [expr {[[$inst getMaster] getWidth] + $site}]
+  }
+  puts "Gate row at [um $row_y] um: [llength $row_cells] cells packed again over [um $width] um"
+}
+
+# Use the SLVT multiplexers of the same size on both clocks, ahead of the trunk
+foreach name {u_clock_root.u_mux_core.u_mux u_clock_root.u_mux_cfg.u_mux} {
+  set inst [find_instance $name]
+  replace_cell [get_cells $name] [string map {_75t_L _75t_SL} [[$inst getMaster] getName]]
 }
 set gate_pins [lmap gate $gates {get_pins [string map {\\ ""} [$gate getName]]/CLK}]
 set gate_x 0
@@ -122,19 +189,17 @@ proc build_levels {net} {
 # column to the crossbar, so its middle buffers form several groups, each with a haul of
 # its own. A strong buffer beside the gate drives each long wire, and the tap at the far
 # end drives its middle buffers.
-set taps {}
-set haul_nets {}
-foreach gate $gates {
-  set label [gate_label $gate]
-  set middles [build_levels [[$gate findITerm GCLK] getNet]]
+proc haul_groups {net label gx gy} {
+  global haul_nets
+  set block [ord::get_db_block]
+  set middles [build_levels $net]
   set groups [cluster_sinks $middles $::env(CTS_TAP_FANOUT) [dbu $::env(CTS_TAP_SPAN)]]
-  lassign [$gate getLocation] gx gy
   foreach group $groups suffix {a b c d e f g h i j k l} {
     if {$group eq ""} {
       continue
     }
     if {$suffix eq ""} {
-      error "gate $label: more than 12 tap groups"
+      error "tree $label: more than 12 tap groups"
     }
     set branch $label[expr {[llength $groups] > 1 ? $suffix : ""}]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
@@ -159,17 +224,27 @@ foreach gate $gates {
     }
     insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin $far] \
       -location [list [um $gx] [um $gy]] -buffer_name clock_haul_$branch -net_name clock_haul_$branch
-    dict set taps $branch $tap
     lappend haul_nets [[$far getNet] getName]
-    puts [format "Haul %-5s %2d middle buffers, tap at (%.1f, %.1f), %.0f um from the gate" $branch \
+    puts [format "Haul %-5s %2d middle buffers, tap at (%.1f, %.1f), %.0f um from the root" $branch \
       [llength $group] [um $x] [um $y] $length]
   }
 }
 
-# Build the ungated branch and cfg_clk alike, without hauls
-build_levels [[$ungated findITerm Y] getNet]
-set cfg_net [[[find_instance u_clock_root.u_mux_cfg.u_mux] findITerm Y] getNet]
-build_levels $cfg_net
+set haul_nets {}
+foreach gate $gates {
+  lassign [$gate getLocation] gx gy
+  haul_groups [[$gate findITerm GCLK] getNet] [gate_label $gate] $gx $gy
+}
+
+# Build the ungated branch and cfg_clk alike. Their registers (reset synchronizers, the
+# register block and the core copies of its registers) spread over the die too, and one
+# tap net over all of them left edges of up to 250 ps.
+lassign [$ungated getLocation] gx gy
+haul_groups [[$ungated findITerm Y] getNet] core $gx $gy
+set cfg_mux [find_instance u_clock_root.u_mux_cfg.u_mux]
+set cfg_net [[$cfg_mux findITerm Y] getNet]
+lassign [$cfg_mux getLocation] gx gy
+haul_groups $cfg_net cfg $gx $gy
 detailed_placement
 
 # Route the trunk and the hauls at twice the width and spacing, before the
@@ -199,26 +274,40 @@ insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -net [get_nets [$cfg_net getNa
 balance_branches -placement
 detailed_placement
 
-# Hang each SRAM on the leaf net of its region whose driver lies nearest its clock pin
+# Clock each SRAM from a buffer of its own beside its clock pin, on the tap net of the
+# middle buffer of its region that lies nearest. The macro is then clocked at the time of
+# the middle buffers' outputs, one buffer ahead of the registers: its 50 ps hold time
+# otherwise took two or three hold buffers on each data input at the fast corner, and its
+# setup time leaves room.
 set sinks [clock_sinks]
 foreach {sram label} $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] - px py
   set best ""
   set best_distance 1e18
+  set middles {}
   foreach iterm [dict get $sinks $label] {
-    set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set middle [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    dict set middles [$middle getName] $middle
+  }
+  foreach middle [dict values $middles] {
+    lassign [$middle getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $middle
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "SRAM %s on %s, driver %.1f um away" [$sram getName] [$best getName] [um $best_distance]]
+  set tap_net [[$best findITerm A] getNet]
+  $pin connect $tap_net
+  set buffer [insert_buffer -buffer_cell $::env(CTS_LEAF_CELL) -load_pins [iterm_pin $pin] \
+    -location [list [um $px] [um $py]] -buffer_name clock_sram -net_name clock_sram]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  puts [format "SRAM %s on tap net %s, beside middle buffer %s %.1f um away" [$sram getName] \
+    [$tap_net getName] [$best getName] [um $best_distance]]
 }
+detailed_placement
 
 # Read the constraints again, now that port budgets can follow the mean clock arrival
 set ::clock_tree_built 1
@@ -227,11 +316,12 @@ estimate_parasitics -placement
 report_clock_tree $::env(REPORTS_DIR)/cts_tree_built.rpt
 report_layout cts_unrepaired
 
-# Reorder each scan chain so that registers on one leaf net follow each other. A shift path
+# Reorder each scan chain so that registers on one leaf net follow each other, and leaves
+# of one middle buffer and middle buffers of one tap follow each other. A shift path
 # between two leaves of the tree sees the derates on both branches below their common
 # point and needs hold buffers; one between registers of a leaf shares its whole clock
-# path. Leaves keep the order in which the chain first reached them, and a synchronizer
-# keeps its two stages together.
+# path. Each group keeps the order in which the chain first reached it, and a
+# synchronizer keeps its two stages together.
 proc scan_successor {net} {
   set nets [list $net 0]
   set found {}
@@ -258,6 +348,20 @@ proc scan_successor {net} {
     }
   }
   return $found
+}
+
+# Names of the clock nets above a register, from the tap net down to its leaf net, as a
+# list of $depth names. A net without a buffer above it repeats.
+proc tree_path {net depth} {
+  set path [list [$net getName]]
+  while {[llength $path] < $depth} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set path [linsert $path 0 [$net getName]]
+  }
+  return $path
 }
 
 proc reorder_chain {index} {
@@ -292,13 +396,17 @@ proc reorder_chain {index} {
     if {[string match *.stage1* $name]} {
       lappend unit [$block findInst [string map {.stage1 .stage2} $name]]
     }
-    set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {![dict exists $order $leaf]} {
-      dict set order $leaf [incr position]
+    set keys {}
+    foreach net [tree_path [[$flop findITerm CLK] getNet] 3] {
+      if {![dict exists $order $net]} {
+        dict set order $net [incr position]
+      }
+      lappend keys [dict get $order $net]
     }
-    lappend units [list [dict get $order $leaf] [llength $units] $unit]
+    lappend units [list {*}$keys [llength $units] $unit]
   }
-  set ordered [join [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $units]] {lindex $entry 2}]]
+  set ordered [join [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+    [lsort -integer -index 3 $units]]]] {lindex $entry 4}]]
   if {[llength $ordered] != [llength $flops]} {
     error "scan chain $index: [llength $ordered] of [llength $flops] registers reordered"
   }
@@ -332,7 +440,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
   incr total_flops $flops
   incr total_leaves $leaves
 }
-puts "Scan chains: $total_flops registers reordered over $total_leaves leaf groups"
+puts "Scan chains: $total_flops registers reordered over $total_leaves tree groups"
 
 # Remove the buffers and inverters that the old chain order left without loads
 set removed 1
@@ -359,23 +467,6 @@ puts "Scan chains: $dropped buffers and inverters left without loads removed"
 
 # Hold the balanced tree, its nets included, while the data paths are repaired
 hold_clock_tree
-
-# Drive each regional gate's enable from the SLVT cell of twice the strength. The enable
-# from an ingress pin has about 160 ps to reach its gate, and timing repair leaves a gate's
-# enable alone, as it is a clock gating check.
-foreach gate $gates {
-  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set faster [string map {x1_ x2_ _75t_L _75t_SL} $master]
-  if {$faster ne $master && [get_lib_cells -quiet */$faster] ne ""} {
-    replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $faster
-    puts "Gate [gate_label $gate]: enable driver $master replaced by $faster"
-  }
-}
 
 # Repair slew, and setup and hold in both modes at both corners, keeping some hold in hand
 # for the routes

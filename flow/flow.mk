@@ -48,19 +48,24 @@ pdn: $(RESULTS_DIR)/pdn.odb
 scan: $(RESULTS_DIR)/scan.odb
 place: $(RESULTS_DIR)/place.odb
 
-$(RESULTS_DIR)/synth.v: design.json $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
+$(RESULTS_DIR)/synth.inputs: design.json $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/flow.mk
+$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.inputs
 	$(call run_synth,$@)
 
-$(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v.sum flow/floorplan.tcl flow/common.tcl
+$(RESULTS_DIR)/floorplan.inputs: flow/floorplan.tcl flow/common.tcl flow/flow.mk
+$(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v.sum $(RESULTS_DIR)/floorplan.inputs
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 
-$(RESULTS_DIR)/pdn.odb: $(RESULTS_DIR)/floorplan.odb.sum flow/pdn.tcl flow/common.tcl
+$(RESULTS_DIR)/pdn.inputs: flow/pdn.tcl flow/common.tcl flow/flow.mk
+$(RESULTS_DIR)/pdn.odb: $(RESULTS_DIR)/floorplan.odb.sum $(RESULTS_DIR)/pdn.inputs
 	$(call run_stage,flow/pdn.tcl,pdn)
 
-$(RESULTS_DIR)/scan.odb: $(RESULTS_DIR)/pdn.odb.sum flow/scan_swap.tcl flow/common.tcl
+$(RESULTS_DIR)/scan.inputs: flow/scan_swap.tcl flow/common.tcl flow/flow.mk
+$(RESULTS_DIR)/scan.odb: $(RESULTS_DIR)/pdn.odb.sum $(RESULTS_DIR)/scan.inputs
 	$(call run_stage,flow/scan_swap.tcl,scan)
 
-$(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/scan.odb.sum flow/place.tcl flow/common.tcl $(SDC_FILE)
+$(RESULTS_DIR)/place.inputs: flow/place.tcl flow/common.tcl $(SDC_FILE) flow/flow.mk $(wildcard $(HOOK_DIR)/place.tcl)
+$(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/scan.odb.sum $(RESULTS_DIR)/place.inputs
 	$(call run_stage,flow/place.tcl,place)
 
 $(RESULTS_DIR)/place.def: $(RESULTS_DIR)/place.odb ;
@@ -82,7 +87,14 @@ $(REPORTS_DIR)/routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
 	  > $(LOG_DIR)/picture_routed.log 2>&1
 	test -s $@
 
-# Content stamps: a stage runs again only when the checkpoint before it has changed
+# Content stamps: a stage runs again only when the checkpoint before it, or the content of
+# its scripts, constraints and settings, has changed. A new checkout of the same files
+# redoes nothing.
+.PHONY: FORCE
+%.inputs: FORCE
+	@mkdir -p $(@D); stamp=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$stamp; \
+	if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
+
 $(RESULTS_DIR)/%.sum: $(RESULTS_DIR)/%
 	@stamp=$@.$$$$; sha256sum $< | cut -d' ' -f1 > $$stamp; \
 	if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi

@@ -9,14 +9,14 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Clock tree
 export MIN_CLOCK_LAYER := M5
-export CTS_GATE_CELL := ICGx2_ASAP7_75t_SL
-export CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_L
-export CTS_BRANCH_CELL := BUFx8_ASAP7_75t_L
-export CTS_DELAY_CELL := BUFx4_ASAP7_75t_L
-export CTS_BUF_CELLS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_DELAY_STEP := 26
-export CTS_LEAF_CELL := BUFx16f_ASAP7_75t_L
-export CTS_MIDDLE_CELL := BUFx24_ASAP7_75t_L
+export CTS_GATE_CELL := ICGx5_ASAP7_75t_SL
+export CTS_TRUNK_CELL := BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_CELL := BUFx8_ASAP7_75t_SL
+export CTS_DELAY_CELL := BUFx4_ASAP7_75t_SL
+export CTS_BUF_CELLS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_DELAY_STEP := 20
+export CTS_LEAF_CELL := BUFx16f_ASAP7_75t_SL
+export CTS_MIDDLE_CELL := BUFx24_ASAP7_75t_SL
 export CTS_LEAF_SIZE := 40
 export CTS_LEAF_SPAN := 40
 export CTS_MIDDLE_FANOUT := 12
@@ -24,7 +24,7 @@ export CTS_MIDDLE_SPAN := 60
 export CTS_TAP_FANOUT := 8
 export CTS_TAP_SPAN := 100
 export CTS_HAUL_REPEAT := 120
-export CLOCK_SLEW_LIMIT := 45
+export CLOCK_SLEW_LIMIT := 40
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 export ECO_SETUP_MARGIN := 5
@@ -49,15 +49,17 @@ gds: $(ROUTE_DIR)/final.gds
 $(ROUTE_DIR)/cts.odb: export RESULTS_DIR := $(ROUTE_DIR)
 $(ROUTE_DIR)/cts.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
 $(ROUTE_DIR)/cts.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/place.odb.sum flow/cts.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ROUTE_DIR)/cts.inputs: flow/cts.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
   $(wildcard $(HOOK_DIR)/route_cts.tcl)
+$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/place.odb.sum $(ROUTE_DIR)/cts.inputs
 	$(call run_stage,flow/cts.tcl,cts)
 
 $(ROUTE_DIR)/route.odb: export RESULTS_DIR := $(ROUTE_DIR)
 $(ROUTE_DIR)/route.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
 $(ROUTE_DIR)/route.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb.sum flow/route.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ROUTE_DIR)/route.inputs: flow/route.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
   $(wildcard $(HOOK_DIR)/route_route.tcl)
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb.sum $(ROUTE_DIR)/route.inputs
 	$(call run_stage,flow/route.tcl,route)
 
 $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb ;
@@ -66,13 +68,15 @@ $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb ;
 $(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
 $(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
 $(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum flow/eco.tcl flow/electrical.sdc flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ROUTE_DIR)/eco.inputs: flow/eco.tcl flow/electrical.sdc flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
   $(wildcard $(HOOK_DIR)/route_eco.tcl)
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum $(ROUTE_DIR)/eco.inputs
 	$(call run_stage,flow/eco.tcl,eco)
 
 $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.odb ;
 
-$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def.sum scripts/gds.py
+$(ROUTE_DIR)/gds.inputs: scripts/gds.py flow/route.mk
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def.sum $(ROUTE_DIR)/gds.inputs
 	@mkdir -p $(ROUTE_DIR)/logs
 	klayout -zz -r scripts/gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(ROUTE_DIR)/final.def \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS)" \
