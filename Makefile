@@ -15,6 +15,7 @@ include flow/route.mk
 include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: help ci check-function check-early check-floorplan check-route-cases own-checks own-cases own-check-cases signoff
 
@@ -25,6 +26,8 @@ help:
 	@echo "make sim TEST=x  one testbench run in the simulator"
 	@echo "make synth|floorplan|pdn|scan|place|cts|route|eco|gds   flow stages"
 	@echo "make own-checks  the project's own checks on the final layout"
+	@echo "make views       hand-off views of the final layout in build/views, each read back"
+	@echo "make views-cases each read-back of the views on a bad view"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then sign-off"
 
@@ -90,7 +93,7 @@ check-floorplan: $(BUILD)/flow/place.def
 
 # Run the project's own checks on the final layout, each under its key in signoff/pending
 OWN_CHECKS := equiv_final:equiv-final scan_shift:check-scan xprop_reset:check-xprop cell_mix:check-mix \
-  clock_report:check-clocks power_ratio:check-power
+  clock_report:check-clocks clock_slew:check-clock-slew power_ratio:check-power
 
 own-checks:
 	@failed=0; \
@@ -101,7 +104,8 @@ own-checks:
 	test $$failed -eq 0
 
 # See each own check fail on its bad inputs
-own-cases: check-route-cases check-cases check-clock-cases check-power-cases equiv-final-cases own-check-cases
+own-cases: check-route-cases check-cases check-clock-cases check-clock-slew-cases check-power-cases equiv-final-cases \
+  own-check-cases
 
 # See the open-item rule fail on a listed pass and on an unlisted miss
 own-check-cases:

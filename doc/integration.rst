@@ -2,11 +2,58 @@
 Raisin-VOQ Integration Notes
 ===============================
 
-Raisin-VOQ is delivered as one hard block, ``raisin_voq``, about 250 um x
-240 um in ASAP7, with its ingress ports on the west edge, egress ports on the
-east edge, AXI4-Lite and scan ports on the south edge, and clocks and resets at
-the center of the north edge. Its ports and registers are specified in
-Raisin-VOQ Interface.
+Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
+245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
+ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
+resets at the center of the north edge. What the ports and registers do is
+specified in Raisin-VOQ Interface. The figures below come from the final layout
+of run 013, which passed the whole sign-off, and from the views that
+``make views`` wrote from that layout.
+
+
+Outline and pins
+================
+
+The core, with its rows and cells, sits 2.16 um inside the outline on every
+side. Every signal pin is a shape 0.024 um wide and 0.084 um deep on the
+outline itself. Bit 0 of a bus is the northmost bit on the west and east edges
+and the westmost bit on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 52
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position and order
+   * - north
+     - clocks and resets, 5
+     - M5
+     - x 123.37 um to 128.17 um, from west to east ``cfg_rst_n``,
+       ``scan_clk``, ``core_clk``, ``cfg_clk``, ``core_rst_n``
+   * - west
+     - ingress, 8 x 137
+     - M4
+     - port 0 northmost, 136 pins of each port over about 30 um, from y
+       241.9 um down to 3.3 um. The eight ``ing_valid`` pins sit together at y 154.5 um
+       to 156.0 um, port 0 northmost.
+   * - east
+     - egress, 8 x 134
+     - M4
+     - port 0 northmost, 134 pins of each port over about 30 um, from y
+       241.9 um down to 3.3 um
+   * - south
+     - test (34) and AXI4-Lite (106)
+     - M5
+     - x 57.4 um to 196.4 um, from west to east ``scan_in``, ``test_mode``,
+       ``scan_en``, the AXI4-Lite buses ``s_axi_awaddr``, ``s_axi_wdata``,
+       ``s_axi_wstrb``, ``s_axi_bresp``, ``s_axi_araddr``, ``s_axi_rdata`` and
+       ``s_axi_rresp``, the ten single-bit handshake pins, and ``scan_out``
+
+The ``ing_valid`` pins sit level with the top of the band between the SRAM
+rows, the point of the west edge nearest the clock root, because they drive the
+ingress clock gates. Route them to the block on short wires.
 
 
 Clocks
@@ -14,125 +61,367 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 12 74
 
    * - Clock
      - Frequency
-     - What the block needs
+     - Source and relation
    * - ``core_clk``
      - 1.1 GHz
-     - from the chip PLL
+     - chip PLL
    * - ``cfg_clk``
      - 550 MHz
-     - from the same PLL, rising edges aligned with every second core_clk edge
+     - same PLL, rising edges aligned with every second core_clk edge
    * - ``scan_clk``
      - 100 MHz
-     - from the test controller, asynchronous to both
+     - test controller, asynchronous to both, used in the shift mode only
 
-The crossings between core_clk and cfg_clk are timed, with no synchronizers, so
-the block assumes that the rising edges of the two clocks coincide at its pins.
-Any offset between them there comes out of the 60 ps skew budget of the crossing
-registers. The insertion delay inside the block is targeted at 380 ps on both
-clocks. In the final layout it is 269 ps to 312 ps at the typical corner and
-363 ps to 416 ps at the slow corner, so plan the chip's clock tree for the
-slow-corner figure.
-The AXI4-Lite ports are timed against cfg_clk at the boundary, and your
-AXI4-Lite master must run on cfg_clk or its phase.
+The crossings between core_clk and cfg_clk inside the block are timed paths
+with no synchronizers. They were closed with the rising edges of the two
+clocks coinciding at the block's pins, so you must deliver them to the pins
+edge-aligned. The timing models cannot check this for you, because these paths
+lie wholly inside the block.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from its pin. Your clock tree must therefore reach the block's
+clock pins earlier than your own registers that talk to the block, by the mean
+latency below, at each corner. The clock report of run 013 gives these
+arrivals, as the mean of early and late arrival under the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - core_clk mean
+     - core_clk range
+     - cfg_clk mean
+     - cfg_clk range
+   * - SS
+     - 388.7 ps
+     - 363.3 ps to 416.4 ps
+     - 381.9 ps
+     - 365.2 ps to 406.7 ps
+   * - TT
+     - 290.0 ps
+     - 269.0 ps to 312.4 ps
+     - 296.8 ps
+     - 284.4 ps to 309.0 ps
+   * - FF
+     - 233.8 ps
+     - 215.0 ps to 253.8 ps
+     - 247.2 ps
+     - 232.9 ps to 254.8 ps
+
+At SS the insertion delay exceeds the specification's 380 ps by up to 36 ps,
+which stands as an open item of the sign-off. The Liberty models carry the
+tree as minimum and maximum clock tree paths of each clock pin, so a timer that
+reads them sees the same latency.
 
 
 Resets
 ======
 
-Both resets are asynchronous, active low, and synchronized inside the block.
-``core_rst_n`` must stay low for at least 16 core_clk cycles and ``cfg_rst_n``
-for at least 8 cfg_clk cycles, with both clocks running. They may be asserted
-and released in any order. Reset your AXI4-Lite master with ``cfg_rst_n``,
-because a transfer under way at a cfg reset gets no response. Each ingress
-sender must drop its credits while ``ing_up`` is low. After a cfg reset all
-ports stay down until software writes ``PORT_ENABLE``.
-
-
-Port timing
-===========
-
-Budgets count from the mean clock arrival at the block's registers. An input may
-arrive as late as the budget after the edge, and an output leaves the rest of
-the period to your side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 14 46
-
-   * - Ports
-     - Clock
-     - Budget
-     - Meaning
-   * - ``ing_*``, ``egr_*``
-     - core_clk
-     - 410 ps
-     - inputs valid by 410 ps, outputs valid by 499 ps after the edge
-   * - ``s_axi_*``
-     - cfg_clk
-     - 730 ps
-     - inputs valid by 730 ps, outputs valid by 1,088 ps after the edge
-   * - ``scan_in``, ``scan_out``
-     - scan_clk
-     - 4 ns
-     - inputs valid by 4 ns, outputs valid by 6 ns after the edge
-
-Inputs must hold to the edge itself. All ports are timed with a
-``BUFx4_ASAP7_75t_L`` driving it and a 10 fF load on each output, clocks and
-resets included. The ``ing_valid`` pins feed the ingress clock gates directly
-and leave the block only 162 ps inside, so their input budget cannot be
-traded. Every output is a function of registers only.
+Both resets are asynchronous, active low, and synchronized inside the block by
+two flops on the ungated branch of their own clock. ``core_rst_n`` must stay
+low for at least 16 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk
+cycles, with both clocks running. They may be asserted and released in any
+order and at any time. The wire from each reset pin to its synchronizer is
+held under 400 ps, and it has no hold check. Reset your AXI4-Lite master with
+``cfg_rst_n``, because a transfer under way at a cfg reset gets no response.
+Each ingress sender must drop its credits while ``ing_up`` is low. After a cfg
+reset all ports stay down until software writes ``PORT_ENABLE``. The first
+cycle in which each port accepts a transfer is given in Raisin-VOQ Interface,
+section Resets.
 
 
 Power
 =====
 
-The block's supplies, VDD and VSS, are M8 and M9 straps across the block, and
-your grid connects to them from above. The block uses M1 to M7 for signals and
-leaves M8 and M9 free apart from those straps. The whole static IR-drop limit of
-3% per rail is spent inside the block, from the M8 and M9 straps down, so the
-chip's drop to the straps must come out of the chip's budget. Each of the
-16 SRAM macros is counted at 4 mW.
+The supply pins are ``VDD`` and ``VSS``, made of the block's M8 and M9 straps.
+Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Pin
+     - Layer
+     - Straps
+     - Position
+   * - ``VSS``
+     - M9
+     - 16
+     - vertical, left edges at x 3.36 um + 16.2 um k, from y 2.15 um to
+       243.01 um
+   * - ``VDD``
+     - M9
+     - 16
+     - vertical, left edges at x 6.56 um + 16.2 um k, from y 2.15 um to
+       243.01 um
+   * - ``VSS``
+     - M8
+     - 15
+     - horizontal, lower edges at y 3.36 um + 16.2 um k, from x 2.16 um to
+       251.69 um
+   * - ``VDD``
+     - M8
+     - 15
+     - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
+       251.69 um
+
+Connect your grid to every strap. The sign-off of run 013 fed each supply at
+its M9 straps, at the TT corner, and found a static IR drop of 1.333% on VDD and 1.262% on VSS, so the
+block uses 44% and 42% of the specification's 3% per rail. Drops in a
+hierarchy add, so the drop of your grid down to the straps must fit in what
+the chip's own limit leaves. For a chip limit of 3% that is 1.67% on VDD and
+1.74% on VSS. The same run gave 202.5 mW on the workload test at TT. Each SRAM
+macro is counted at 4 mW, so both figures are estimates.
+
+
+Keep-outs and routing layers
+============================
+
+The block routes its signals on M1 to M7, and its abstract closes M1 to M7
+over the whole outline, so no wire of yours may cross it on those layers. M8
+and M9 hold nothing but the supply straps, and you may route over the block on
+them in the gaps between the straps, 1.6 um between the straps of a VSS and
+VDD pair and 11.4 um between pairs. The outline has not been checked against
+neighbouring cells or blocks in a chip layout, so keep your usual halo around
+it.
+
+
+Port timing
+===========
+
+Each budget counts from the mean clock arrival at the block's registers. An
+input may arrive as late as its budget after that edge and must hold until the
+edge itself. An output is valid one period minus its budget after that edge
+and changes no earlier than the edge. Measured from the edge at the core_clk
+pin, a flit input at SS may therefore arrive up to 388.7 + 410 = 798.7 ps late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 36
+
+   * - Mode
+     - Ports
+     - Clock
+     - Budget
+     - Notes
+   * - func
+     - ``ing_*``, ``egr_*``
+     - core_clk
+     - 410 ps
+     - outputs valid 499 ps after the edge
+   * - func
+     - ``s_axi_*``
+     - cfg_clk
+     - 730 ps
+     - outputs valid 1,088 ps after the edge
+   * - func
+     - ``scan_in``, ``scan_out``
+     - core_clk
+     - 410 ps
+     - carry no data in this mode
+   * - func, shift
+     - ``core_rst_n``, ``cfg_rst_n``
+     -
+     - 400 ps
+     - pin to the first synchronizer stage, no hold check
+   * - shift
+     - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 4 ns
+     - outputs valid 6 ns after the edge
+   * - shift
+     - ``ing_*``, ``egr_*``, ``s_axi_*``
+     - scan_clk
+     - 4 ns
+     - held by the test controller while the chains shift
+
+``test_mode`` and ``scan_en`` are held by case analysis in both modes and are
+not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
+every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
+gates through one OR gate and leave the block 162 ps inside, so their input
+budget cannot be traded. The worst setup path of the sign-off of run 013, at
++5.7 ps, runs from ``ing_valid[7]`` to the enable of its gate. Every output is
+driven by a register.
 
 
 Scan
 ====
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
-ASAP7 ``SDFH`` flops. Chains 0 to 14 hold the core_clk flops and chain 15 the
-cfg_clk flops. In the shift mode drive ``test_mode`` and ``scan_en`` high and
-clock ``scan_clk`` at up to 100 MHz. In the func mode both are low. Change
-``test_mode`` only while the clocks are stopped, because the clock muxes are not
-glitch-free. The SRAM macros are not in the chains. The chain lengths come with
-the hand-off views.
+ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
+data that it shifts where it passes an odd number of inversions. The SRAM
+macros are not in the chains. The table comes from the scan shift check
+(``make check-scan``) on the final layout of run 013, which shifted a pattern
+through every chain without a wrong bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Chain
+     - Flops
+     - Functional clock
+     - Polarity from ``scan_in`` to ``scan_out``
+   * - 0
+     - 1,661
+     - core_clk
+     - inverted
+   * - 1
+     - 1,660
+     - core_clk
+     - kept
+   * - 2
+     - 947
+     - cfg_clk
+     - inverted
+   * - 3
+     - 1,661
+     - core_clk
+     - inverted
+   * - 4
+     - 1,661
+     - core_clk
+     - inverted
+   * - 5
+     - 1,660
+     - core_clk
+     - kept
+   * - 6
+     - 1,661
+     - core_clk
+     - inverted
+   * - 7
+     - 1,662
+     - core_clk
+     - kept
+   * - 8
+     - 1,660
+     - core_clk
+     - kept
+   * - 9
+     - 1,661
+     - core_clk
+     - inverted
+   * - 10
+     - 1,661
+     - core_clk
+     - inverted
+   * - 11
+     - 1,660
+     - core_clk
+     - kept
+   * - 12
+     - 1,661
+     - core_clk
+     - inverted
+   * - 13
+     - 1,661
+     - core_clk
+     - inverted
+   * - 14
+     - 1,660
+     - core_clk
+     - kept
+   * - 15
+     - 1,661
+     - core_clk
+     - inverted
+
+The chains shift only. In the shift mode drive ``test_mode`` and ``scan_en``
+high and clock ``scan_clk`` at up to 100 MHz, which then clocks every flop of
+every chain through both clock multiplexers, with all regional gates open. In
+the func mode both are low, and no other combination is supported. Drive both
+as static levels from the test controller, settled before the first scan_clk
+edge. Change ``test_mode`` only while the clocks are stopped, because the
+clock multiplexers are not glitch-free.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the following views from the routed database:
+``make views`` writes the views into ``build/views`` from the final layout in
+``build/flow``, which it builds first only where a file is missing. Each layout
+session reads only the views that it needs, and every timing model is written
+in a session of its own with only its corner loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``raisin_voq.gds``
+     - merged layout of the block
+   * - ``raisin_voq.lef``
+     - abstract with the outline, the signal pins with their layers, the
+       supply pins on M8 and M9, and obstructions on M1 to M7
+   * - ``raisin_voq_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the func mode at each corner
+   * - ``raisin_voq.v``
+     - netlist without supplies and filler cells
+   * - ``raisin_voq_pg.v``
+     - netlist with ``VDD`` and ``VSS`` and every cell, for layout against
+       schematic
+   * - ``raisin_voq_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed block
+   * - ``raisin_voq_func.sdc``, ``raisin_voq_shift.sdc``
+     - constraints of each mode, as the timer wrote them on the final layout
+
+Each view is read back once by the tool that uses it, and ``make views`` fails
+where a view cannot be read or where its pins differ from the RTL ports in
+name, direction or width. ``make views-cases`` shows each read-back failing on
+a view edited by a case in ``tests/cases``. On the layout of run 013 every
+read-back passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
 
    * - View
-     - Contents
-   * - GDS
-     - the block's layout
+     - Read back by
+     - Result
    * - LEF
-     - outline, pins on their edges and layers, blockages
+     - timer (``read_lef``)
+     - 2,313 signal pins as in the RTL, 31 straps on each supply pin
    * - Liberty
-     - port timing at the slow and fast corners
-   * - netlist
-     - Verilog of the routed block with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
+     - timer (``read_liberty``)
+     - 2,313 pins as in the RTL at each corner, ``core_clk`` and ``cfg_clk``
+       as clock pins
+   * - netlists
+     - module headers, then the timer (``link_design``)
+     - 39 ports as in the RTL, ``VDD`` and ``VSS`` in the supply netlist
+   * - SPEF with netlist and func SDC
+     - timer (``read_spef``)
+     - every driver with a load annotated. Worst setup +3.3 ps at SS, +121.1
+       ps at TT and +183.9 ps at FF. Worst hold +18.4 ps at SS, +17.2 ps at TT
+       and +9.8 ps at FF.
    * - SDC
-     - constraints for the func and shift modes
+     - timer (``read_sdc``), at SS
+     - every RTL port named in both modes. The shift mode's worst setup is
+       +297.7 ps and its worst hold +18.3 ps.
+   * - GDS
+     - KLayout
+     - one top cell of the LEF's size, and 2,317 pin labels that match the
+       RTL ports and the LEF pins
 
-Figures that rest on the SRAM macro's abstract model, its timing and its power
-among them, are estimates.
+Note the following before you use the views:
+
+* Every timing figure of the block, the models' included, rests on the SRAM's
+  typical-only view, which serves all three corners, so it is an estimate.
+* The kit's extraction rules have one corner only. The three SPEF files are
+  therefore the same parasitics, named for each corner, and no corner's wire
+  spread is modelled.
+* The timing models were written from the functional constraints without
+  their driving cells, because a driver on the clock pins would be counted
+  into every arc. They cover the func mode only.
+* The port delays of the SDC files refer to a register clock pin inside the
+  block (``-reference_pin``), the one nearest the mean arrival at all three
+  corners, so they hold at each corner on the final tree.
+* The SRAM macro has no layout in the kit, so its cell in the GDS is empty.
+  Add the macro's layout when you merge the chip, or check the chip without
+  it.

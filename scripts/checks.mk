@@ -111,6 +111,95 @@ $(addprefix case-,$(CLOCK_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
 	fi; \
 	echo "case $*: PASS, the check failed as expected"
 
+# Slew on every pin of the routed clock tree, one layout session per corner and mode,
+# against the limit that the mode's constraints set. Point SLEW_ODB and SLEW_SPEF at a
+# copy to measure it instead.
+SLEW_ODB      ?= $(BUILD)/flow/final.odb
+SLEW_SPEF     ?= $(BUILD)/flow/final.spef
+SLEW_DIR      ?= $(CHECKS_DIR)/clock_slew
+SLEW_CORNERS  := SS TT FF
+SLEW_MODES    := func shift
+SLEW_LIBS_SS   = $(CLOCK_LIBS_slow)
+SLEW_LIBS_TT   = $(CLOCK_LIBS_typical)
+SLEW_LIBS_FF   = $(CLOCK_LIBS_fast)
+SLEW_SDC_func  = $(SDC_FILE)
+SLEW_SDC_shift = $(SHIFT_SDC_FILE)
+
+# Measure corner $(1) in mode $(2) into folder $(3), with constraints $(4) and the Tcl edit
+# $(5) applied first. A session that ends without its result line counts as a failure.
+slew_session = start=$$(date +%s); status=0; \
+  SLEW_CORNER=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(SLEW_LIBS_$(1))" SLEW_SDC=$(4) SLEW_ODB=$(SLEW_ODB) \
+    SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(3)/slew_$(1)_$(2).rpt SLEW_EDIT=$(5) \
+    $(call layout_script,$(CHECK_THREADS),scripts/clock_slew.tcl) > $(3)/slew_$(1)_$(2).log 2>&1 || status=$$?; \
+  grep -E '^clock slew: (walking|limit|[0-9]+ pins read|FAIL|PASS)' $(3)/slew_$(1)_$(2).log | sed 's/^/  /' || true; \
+  result="$$(grep '^clock slew result:' $(3)/slew_$(1)_$(2).log || true)"; \
+  if [ -n "$$result" ] && [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+  if [ -z "$$result" ]; then \
+    tail -5 $(3)/slew_$(1)_$(2).log | sed 's/^/  /'; \
+    result="clock slew result: corner $(1) mode $(2) ended without a result, exit $$status"; \
+  fi; \
+  echo "$$result verdict $$verdict" >> $(3)/summary.new; \
+  echo "check-clock-slew: $(1) $(2) $$verdict in $$(( $$(date +%s) - start )) s, see $(3)/slew_$(1)_$(2).log"
+
+# Measure every corner and mode into folder $(1), then write the summary
+check_clock_slew = mkdir -p $(1) && rm -f $(1)/slew_*.rpt $(1)/summary.rpt $(1)/summary.new && failed=0 && \
+  $(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),{ $(call slew_session,$(corner),$(mode),$(1),$(SLEW_SDC_$(mode)),); } && )) \
+  { echo "Clock tree slew, $(SLEW_ODB)"; echo ""; \
+    printf '%-6s %-6s %6s %6s %6s %6s %5s %9s  %-7s %s\n' corner mode limit pins worst sinks over unreached verdict \
+      "worst pin"; \
+    awk '/ended without a result/ { printf "%-6s %-6s %s\n", $$5, $$7, substr($$0, index($$0, "ended")); next } \
+      { for (i = 3; i < NF; i++) field[$$i] = $$(i + 1); \
+        printf "%-6s %-6s %6s %6s %6s %6s %5s %9s  %-7s %s\n", field["corner"], field["mode"], field["limit"], \
+          field["pins"], field["worst"], field["sink_worst"], field["over"], field["unreached"], field["verdict"], \
+          field["worst_pin"] }' \
+      $(1)/summary.new; \
+    echo ""; echo "Slews in ps. Worst is over every pin of the tree, sinks over the register and macro clock pins."; \
+    echo "$$failed of $(words $(foreach corner,$(SLEW_CORNERS),$(SLEW_MODES))) runs failed"; } > $(1)/summary.rpt && \
+  rm -f $(1)/summary.new && cat $(1)/summary.rpt && test $$failed -eq 0
+
+.PHONY: check-clock-slew check-clock-slew-cases
+
+# Hold every pin of the routed clock tree to the constraints' slew limit at every corner
+check-clock-slew: $(SLEW_ODB) $(SLEW_SPEF)
+	@$(call check_clock_slew,$(SLEW_DIR))
+
+# Bad cases, each run at one corner and mode: a Tcl edit of the loaded layout, or a sed
+# edit of the mode's constraints. Each must fail for the reason that it names.
+SLEW_CASE_CORNER := TT
+SLEW_CASE_MODE   := func
+SLEW_CASE_DIR     = $(SLEW_DIR)/cases
+SLEW_EDIT_CASES  := $(basename $(notdir $(wildcard tests/cases/clockslew_*.tcl)))
+SLEW_SDC_CASES   := $(basename $(notdir $(wildcard tests/cases/clockslew_*.sed)))
+
+# Run case $(1) from file $(2) with constraints $(3) and Tcl edit $(4)
+slew_case = set -o pipefail; mkdir -p $(SLEW_CASE_DIR)/$(1); failed=0; \
+  reason="$$(sed -n 's/^\# Expect: //p' $(2))"; \
+  echo "case $(1): expecting '$$reason'"; \
+  { $(call slew_session,$(SLEW_CASE_CORNER),$(SLEW_CASE_MODE),$(SLEW_CASE_DIR)/$(1),$(3),$(4)); } | sed 's/^/  /'; \
+  cat $(SLEW_CASE_DIR)/$(1)/slew_*.log > $(SLEW_CASE_DIR)/$(1).log; \
+  if grep -q 'verdict PASS$$' $(SLEW_CASE_DIR)/$(1)/summary.new; then \
+    echo "case $(1): FAIL, the check passed a bad clock tree"; exit 1; \
+  fi; \
+  if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(SLEW_CASE_DIR)/$(1).log; then \
+    echo "case $(1): FAIL, the check failed for another reason"; exit 1; \
+  fi; \
+  echo "case $(1): PASS, the check failed as expected"
+
+check-clock-slew-cases: $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES))
+
+.PHONY: $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES))
+
+$(addprefix case-,$(SLEW_EDIT_CASES)): case-%: tests/cases/%.tcl $(SLEW_ODB) $(SLEW_SPEF)
+	@rm -rf $(SLEW_CASE_DIR)/$*
+	@$(call slew_case,$*,$<,$(SLEW_SDC_$(SLEW_CASE_MODE)),$(abspath $<))
+
+$(addprefix case-,$(SLEW_SDC_CASES)): case-%: tests/cases/%.sed $(SLEW_ODB) $(SLEW_SPEF)
+	@rm -rf $(SLEW_CASE_DIR)/$*; mkdir -p $(SLEW_CASE_DIR)/$*
+	@sed -f $< $(SLEW_SDC_$(SLEW_CASE_MODE)) > $(SLEW_CASE_DIR)/$*/constraints.sdc
+	@if cmp -s $(SLEW_CASE_DIR)/$*/constraints.sdc $(SLEW_SDC_$(SLEW_CASE_MODE)); then \
+	  echo "case $*: the edit changed nothing"; exit 1; fi
+	@$(call slew_case,$*,$<,$(SLEW_CASE_DIR)/$*/constraints.sdc,)
+
 # Standard-cell power of the routed design, idle against full load, at the typical corner
 # that sign-off takes for power. Point POWER_LAYOUT at a copy to measure it instead.
 POWER_LAYOUT ?= $(ROUTE_DIR)
@@ -147,3 +236,12 @@ $(addprefix case-,$(POWER_CASES)): case-%: tests/cases/%.sed $(POWER_LAYOUT)/fin
 	  echo "case $*: FAIL, the check failed for another reason"; exit 1; \
 	fi; \
 	echo "case $*: PASS, the check failed as expected"
+
+# Count the hold buffers of a layout by path class (a report, not a check)
+HOLD_DIR ?= $(BUILD)/flow
+.PHONY: report-hold
+report-hold:
+	HOLD_ODB=$(HOLD_DIR)/final.odb HOLD_SPEF=$(HOLD_DIR)/final.spef HOLD_REPORT=$(HOLD_DIR)/reports/hold_buffers.rpt \
+	  $(call layout_script,$(CHECK_THREADS),scripts/hold_buffers.tcl) > $(HOLD_DIR)/logs/hold_buffers.log 2>&1 || \
+	  { tail -20 $(HOLD_DIR)/logs/hold_buffers.log; exit 1; }
+	cat $(HOLD_DIR)/reports/hold_buffers.rpt
