@@ -96,6 +96,38 @@ foreach mode {func shift} {
 }
 repair_design
 read_modes
+
+# Give every data port its buffer back. Setup repair can rebuild the logic behind an input
+# buffer and drive the new gates from the pin itself, and sign-off wants a buffer or an
+# inverter between each port and the logic.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in {core_clk cfg_clk scan_clk}} {
+    continue
+  }
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "Port $name: buffer restored"
+    incr restored
+  }
+}
+puts "Port buffers restored: $restored"
 release_placement $masters
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)

@@ -28,6 +28,7 @@ export CLOCK_SLEW_LIMIT := 40
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 export ECO_SETUP_MARGIN := 5
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 export REPAIR_MAX_SLEW := 300
 
 # Routing
