@@ -104,9 +104,10 @@ are described in the document Protocol models.
        up to 250 ps, so ``ing_valid`` has 162 ps to reach its gate, not 240 ps.
      - minor
      - The budgets are restated, regional trees are hauled on wide M7 and
-       built in two levels, the gates and their enable drivers are SLVT, and no
-       egress credit enable path remains. Gate to mean leaf is 212 ps to 229 ps
-       at TT but 281 ps to 304 ps at SS, where the gating checks still pass.
+       built in two levels, the gates, their enable drivers and the tree are
+       SLVT, and no egress credit enable path remains. Gate to mean leaf is
+       177 ps to 187 ps at TT and 225 ps to 239 ps at SS (run 015), and the
+       ``ing_valid`` gating checks keep +43 ps at SS.
      - clock report (gate to leaf per region), gating-check slack of each
        regional gate in sign-off timing
    * - DR11

@@ -6,9 +6,11 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
-specified in Raisin-VOQ Interface. The figures below come from the final layout
-of run 013, which passed the whole sign-off, and from the views that
-``make views`` wrote from that layout.
+specified in Raisin-VOQ Interface. Most figures below come from the final
+layout of run 013, which passed the whole sign-off, and from the views that
+``make views`` wrote from that layout. The clock latencies come from the
+layout of run 015, which rebuilt the clock tree on the same placement and has
+not yet had a whole sign-off run.
 
 
 Outline and pins
@@ -85,7 +87,7 @@ lie wholly inside the block.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
-latency below, at each corner. The clock report of run 013 gives these
+latency below, at each corner. The clock report of run 015 gives these
 arrivals, as the mean of early and late arrival under the 5% derates.
 
 .. list-table::
@@ -98,25 +100,25 @@ arrivals, as the mean of early and late arrival under the 5% derates.
      - cfg_clk mean
      - cfg_clk range
    * - SS
-     - 388.7 ps
-     - 363.3 ps to 416.4 ps
-     - 381.9 ps
-     - 365.2 ps to 406.7 ps
+     - 316.3 ps
+     - 253.4 ps to 334.4 ps
+     - 316.1 ps
+     - 308.4 ps to 335.0 ps
    * - TT
-     - 290.0 ps
-     - 269.0 ps to 312.4 ps
-     - 296.8 ps
-     - 284.4 ps to 309.0 ps
+     - 244.8 ps
+     - 194.6 ps to 258.6 ps
+     - 246.9 ps
+     - 240.6 ps to 260.8 ps
    * - FF
-     - 233.8 ps
-     - 215.0 ps to 253.8 ps
-     - 247.2 ps
-     - 232.9 ps to 254.8 ps
+     - 206.4 ps
+     - 163.1 ps to 218.2 ps
+     - 209.7 ps
+     - 204.0 ps to 220.5 ps
 
-At SS the insertion delay exceeds the specification's 380 ps by up to 36 ps,
-which stands as an open item of the sign-off. The Liberty models carry the
-tree as minimum and maximum clock tree paths of each clock pin, so a timer that
-reads them sees the same latency.
+The lowest core_clk arrivals are the SRAMs', which are clocked one buffer
+ahead of their registers on purpose. Every figure meets the specification's
+380 ps. The Liberty models carry the tree as minimum and maximum clock tree
+paths of each clock pin, so a timer that reads them sees the same latency.
 
 
 Resets
@@ -245,8 +247,9 @@ not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and leave the block 162 ps inside, so their input
 budget cannot be traded. The worst setup path of the sign-off of run 013, at
-+5.7 ps, runs from ``ing_valid[7]`` to the enable of its gate. Every output is
-driven by a register.
++5.7 ps, runs from ``ing_valid[7]`` to the enable of its gate. On the layout
+of run 015 the flow's timing gives these paths +43.2 ps or more. Every output
+is driven by a register.
 
 
 Scan
