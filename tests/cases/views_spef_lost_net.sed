@@ -1,3 +1,3 @@
-# Parasitics of net17971 (name map entry 118679), the output net of buffer load_slew17971, deleted
-# Expect: driver load_slew17971/Y has loads but no parasitics
-/^\*D_NET \*118679 /,/^\*END$/d
+# Parasitics of the first net in the file deleted, whichever the layout puts there
+# Expect: driver [^ ]+ has loads but no parasitics
+0,/^\*END$/{/^\*D_NET /,/^\*END$/d}
