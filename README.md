@@ -18,9 +18,10 @@ this layout: the last whole run (run 013) gave SIGNOFF PASS on the previous
 layout, whose clock tree missed insertion delay at SS. The picture is of that
 previous layout.
 
-The layout figures below come from run 015, the flow of commit `9b39cd1`
+The layout figures below come from run 015, the flow of commit `520ac63`
 built at 8 threads from the placement of run 013, with its own checks on that
-layout. Rows marked 013 come from the whole sign-off of the previous layout.
+layout. A CI run on a clean clone of commit `c85f5ee` rebuilt the same layout
+to the byte before the port buffer fix of `520ac63` (run 015). Rows marked 013 come from the whole sign-off of the previous layout.
 
 ## Targets and results
 
