@@ -108,3 +108,20 @@ the flow's timing.
 The compact regions that the cause above points to (the link tables held to
 their SRAM column by a region) were not needed to meet the targets and were
 not tried.
+
+A CI run on a clean clone of commit c85f5ee (the flow of step 3) rebuilt the
+layout of step 3 to the byte in 2,094 s, with every step passing; synthesis
+and placement came out unchanged with the new constraints, and the own checks
+gave a power ratio of 2.29% (2.386 mW idle, 103.992 mW at full load, TT).
+A sign-off run of slack and electrical on that layout then failed one
+electrical item::
+
+  FAIL  electrical   12 of 13 items passed, 1233 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: ing_sof[6]
+  PASS  slack        36 of 36 items passed, 1237 s
+
+Setup repair had rebuilt the logic behind that port's input buffer. The ECO
+stage now puts a buffer back on any data port whose net meets logic other
+than a buffer or an inverter (commit 520ac63); on this layout that is the one
+port, and the flow's timing figures are unchanged. Every own check passed on
+that final layout.
