@@ -378,8 +378,8 @@ in a session of its own with only its corner loaded.
 Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
-a view edited by a case in ``tests/cases``. On the layout of run 013 every
-read-back passed.
+a view edited by a case in ``tests/cases``. On the final layout (commit
+``520ac63``) every read-back passed, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -400,13 +400,13 @@ read-back passed.
      - 39 ports as in the RTL, ``VDD`` and ``VSS`` in the supply netlist
    * - SPEF with netlist and func SDC
      - timer (``read_spef``)
-     - every driver with a load annotated. Worst setup +3.3 ps at SS, +121.1
-       ps at TT and +183.9 ps at FF. Worst hold +18.4 ps at SS, +17.2 ps at TT
-       and +9.8 ps at FF.
+     - every driver with a load annotated. In functional mode the worst setup
+       is +25.4 ps at SS, +146.8 ps at TT and +200.2 ps at FF, and the worst
+       hold +27.0 ps at SS, +17.2 ps at TT and +7.6 ps at FF.
    * - SDC
      - timer (``read_sdc``), at SS
      - every RTL port named in both modes. The shift mode's worst setup is
-       +297.7 ps and its worst hold +18.3 ps.
+       +274.0 ps and its worst hold +22.6 ps.
    * - GDS
      - KLayout
      - one top cell of the LEF's size, and 2,317 pin labels that match the
