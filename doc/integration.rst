@@ -6,11 +6,11 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
-specified in Raisin-VOQ Interface. Most figures below come from the final
-layout of run 013, which passed the whole sign-off, and from the views that
-``make views`` wrote from that layout. The clock latencies come from the
-layout of run 015, which rebuilt the clock tree on the same placement and has
-not yet had a whole sign-off run.
+specified in Raisin-VOQ Interface. The figures below come from the final
+layout of commit ``520ac63`` (runs 015 and 016), which passed the whole
+sign-off, and from the views that ``make views`` wrote from that layout. The
+scan chain table comes from the layout of run 013, whose chains hold the same
+flops.
 
 
 Outline and pins
@@ -172,12 +172,12 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
        251.69 um
 
-Connect your grid to every strap. The sign-off of run 013 fed each supply at
-its M9 straps, at the TT corner, and found a static IR drop of 1.333% on VDD and 1.262% on VSS, so the
-block uses 44% and 42% of the specification's 3% per rail. Drops in a
+Connect your grid to every strap. The sign-off of run 016 fed each supply at
+its M9 straps, at the TT corner, and found a static IR drop of 1.484% on VDD
+and 1.466% on VSS, so the block uses 49% of the specification's 3% per rail. Drops in a
 hierarchy add, so the drop of your grid down to the straps must fit in what
-the chip's own limit leaves. For a chip limit of 3% that is 1.67% on VDD and
-1.74% on VSS. The same run gave 202.5 mW on the workload test at TT. Each SRAM
+the chip's own limit leaves. For a chip limit of 3% that is 1.52% on VDD and
+1.53% on VSS. The same run gave 203.3 mW on the workload test at TT. Each SRAM
 macro is counted at 4 mW, so both figures are estimates.
 
 
@@ -246,9 +246,9 @@ pin, a flit input at SS may therefore arrive up to 388.7 + 410 = 798.7 ps late.
 not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and leave the block 162 ps inside, so their input
-budget cannot be traded. The worst setup path of the sign-off of run 013, at
-+5.7 ps, runs from ``ing_valid[7]`` to the enable of its gate. On the layout
-of run 015 the flow's timing gives these paths +43.2 ps or more. Every output
+budget cannot be traded. On the final layout the flow's timing gives these
+paths +43.2 ps or more, and the worst setup path of the sign-off of run 016,
++32.6 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
 is driven by a register.
 
 

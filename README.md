@@ -11,43 +11,42 @@ register block on a 550 MHz configuration clock.
 
 ![Routed layout with its clock nets](doc/images/routed.png)
 
-The layout of run 015 meets every target of the specification in the flow's
-own timing and in the project's own checks, the clock report and the
-clock-path slew check included. The whole sign-off command has not yet run on
-this layout: the last whole run (run 013) gave SIGNOFF PASS on the previous
-layout, whose clock tree missed insertion delay at SS. The picture is of that
-previous layout.
+The sign-off command passes on the final layout (SIGNOFF PASS, run 016), and
+the project's own checks pass on it, the clock report and the clock-path slew
+check included, so every target of the specification is met. The picture
+shows the final layout with its clock nets.
 
-The layout figures below come from run 015, the flow of commit `520ac63`
-built at 8 threads from the placement of run 013, with its own checks on that
-layout. A CI run on a clean clone of commit `c85f5ee` rebuilt the same layout
-to the byte before the port buffer fix of `520ac63` (run 015). Rows marked 013 come from the whole sign-off of the previous layout.
+The figures below come from the final layout of commit `520ac63`, built at 8
+threads from the placement of run 013 (run 015), with its own checks and its
+whole sign-off run (run 016). A CI run on a clean clone of commit `c85f5ee`
+rebuilt the same layout to the byte before the port buffer fix of `520ac63`.
+Later commits change documents, run records and one bad case only.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps | flow WNS +25.4 ps; `ing_valid` to gate enables +43.2 ps | 015 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps | sign-off WNS +32.6 ps; flow +25.4 ps; `ing_valid` to gate enables +43.2 ps in the flow | 016, 015 |
 | cfg clock, setup at SS | 1,818 ps | flow WNS +210.2 ps | 015 |
-| hold at SS and FF, 10 ps uncertainty | 0 | flow WNS +5.7 ps at FF (shift), +7.6 ps (func), +22.6 ps at SS | 015 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +4.0 ps at FF (shift), +5.3 ps (func), +26.2 ps at SS | 016 |
 | trunk, root to each regional gate | at most 150 ps | 85.4 to 87.0 ps at SS | 015, clock report |
 | regional gates against each other | within 20 ps | 1.6 ps at SS | 015, clock report |
 | regional gate to mean leaf (plan) | at most 250 ps | 224.5 to 238.8 ps at SS, 176.9 to 187.0 ps at TT | 015, clock report |
 | insertion delay, core_clk and cfg_clk | at most 380 ps | 334.4 and 335.0 ps at SS, 258.6 and 260.8 ps at TT | 015, clock report |
 | skew, crossing registers included | at most 60 ps | 38.4 ps (core_clk) and 34.1 ps (cfg_clk) at SS | 015, clock report |
 | clock-path slew, every tree pin, both modes | at most 60 ps (specification) | 59.7 ps at SS, 55.5 ps at TT, 54.6 ps at FF | 015, slew check |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns | as stated | constrained against the mean clock arrival | 015 |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns | as stated | constrained against the mean clock arrival; port registers within 21.0 ps of the mean (limit 45.5 ps) | 016 |
 | idle power over full-load power, standard cells | at most 15% | 2.29% (2.39 mW idle, 104.0 mW full load, TT) | 015, power check |
 | SLVT share of cells | at most 32% | 2.7% | 015, mix check |
 | outline aspect, starting utilization | at most 1.3, 63% | 1.04, 63.0% (69.8% after routing); die 62,235 um2 against 62,500 | 006, 015 |
 | pin edges | west, east, south, north centre | held by the floorplan check | CI |
-| signal layers | M1 to M7 | M1 to M7, 0 router rule violations | 015 |
-| static IR drop per rail, 4 mW per SRAM | at most 3% | 1.33% on VDD, 1.26% on VSS (previous layout) | 013 |
+| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | 016 |
+| static IR drop per rail, 4 mW per SRAM | at most 3% | 1.48% on VDD, 1.47% on VSS | 016 |
 | sustained rate | 16 cycles a flit | 16.00 (test=workload) | bench |
 | uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | bench |
 | size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 105,606 synthesized, 127,956 routed | 002, 015 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, the rest proved equivalent | 013, CI |
-| RTL line and branch coverage | 90% | 100% of 671 lines and 277 branches | 013, CI |
+| mutants caught | 26 of 30, 14 of 20 | passed (2 of 2 items) | 016, CI |
+| RTL line and branch coverage | 90% | 100% of 671 lines and 277 branches | 016, CI |
 
 Clock figures are the project's clock report (`make check-clocks`), nominal
 arrivals on the routed parasitics at the slow, fast and typical corners. The
@@ -71,8 +70,8 @@ Closed in this version:
 - Setup and hold met in both modes at both corners in the flow's own timing of
   the final layout, with no router rule violation.
 - The final netlist is proved equal to the RTL in functional mode.
-- The whole sign-off run in both modes at every corner on the previous
-  layout (run 013): timing, electrical, clocks, IR drop, power, DRC, LVS,
+- The whole sign-off run in both modes at every corner on the final layout
+  (run 016): timing, electrical, clocks, IR drop, power, DRC, LVS,
   equivalence, gate-level simulation, coverage and mutants.
 - The project's own checks on the final layout: scan shift through all 16
   chains, no unknown control output after reset in a four-state simulation,
@@ -84,15 +83,12 @@ Closed in this version:
   netlists with and without supplies, SPEF and both modes' SDC, each read
   back and compared with the RTL ports.
 
-Open, listed in `signoff/pending`: nothing at commit `9b39cd1`.
+Open, listed in `signoff/pending`: nothing.
 
 Open, and not measured by a check:
 
-- The whole sign-off command has not run on the layout of run 015. Its IR
-  drop, DRC, LVS, electrical and sign-off timing figures above are those of
-  the previous layout (run 013). The new constraints' clock-path slew limit
-  is also read by sign-off, and the project's own check finds every tree pin
-  within it at all three corners.
+- The sign-off hold margin at FF is +4.0 ps, below the 5 ps that the ECO stage
+  aims at, on an input port path (`runs/016-final-signoff.rst`).
 - The planned size is corrected to about 106,000 synthesized cells with the
   16 macros (105,606 at the smallest queue depth), because no depth reaches the
   plan's 85,000 placed cells. The specification's section Sizing gives the
@@ -125,8 +121,9 @@ Open, and not measured by a check:
   same 2.00% on the layout of run 013, but it changes the testbench and has not
   been through the bench, coverage and mutant runs, so it is not in this
   version.
-- Release 1.0 from a clean clone (`make signoff` and `make views`) has not
-  been run.
+- Release 1.0 from a clean clone (`make signoff` and `make views` in one
+  checkout) has not been run. The final layout was signed off from the main
+  build folder, rebuilt from the placement of run 013.
 
 The tools the project needs are the machine's `signoff` command and those
 listed in `tools/README.rst`.
