@@ -60,3 +60,8 @@ is now at the clock buffers beside the root, which are SLVT. The release run
 from a clean checkout, with ``make views`` in the same checkout, has not been
 run; ``make views`` ran on this build folder in 2 min 41 s and read every view
 back.
+
+The landing checks (``make ci``) then ran on a clean clone of commit 135f3ee,
+with an empty home folder and an empty build folder, in 1,782 s, all nine
+steps passing. That clean build rebuilt the signed-off ``final.def`` to the
+byte, and every own check and bad case passed on it again.

@@ -21,3 +21,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 014,2026-12-24,CI on a clean clone of 3b657f7,eco,3.3,0,9.8,,0,20195,139140,71.0
 015,2026-12-24,9b39cd1 SLVT clock tree on the placement of run 013 (step 3),eco,25.4,0,5.7,,0,19342,127956,69.6
 016,2026-12-24,520ac63 with whole sign-off (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127956,69.6
+017,2026-12-24,CI on a clean clone of 135f3ee,eco,25.4,0,5.7,,0,19342,127956,69.6

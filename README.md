@@ -18,9 +18,9 @@ shows the final layout with its clock nets.
 
 The figures below come from the final layout of commit `520ac63`, built at 8
 threads from the placement of run 013 (run 015), with its own checks and its
-whole sign-off run (run 016). A CI run on a clean clone of commit `c85f5ee`
-rebuilt the same layout to the byte before the port buffer fix of `520ac63`.
-Later commits change documents, run records and one bad case only.
+whole sign-off run (run 016). A CI run on a clean clone of commit `135f3ee`
+rebuilt the signed-off layout to the byte. Later commits change documents,
+run records and one bad case only.
 
 ## Targets and results
 
@@ -123,7 +123,8 @@ Open, and not measured by a check:
   version.
 - Release 1.0 from a clean clone (`make signoff` and `make views` in one
   checkout) has not been run. The final layout was signed off from the main
-  build folder, rebuilt from the placement of run 013.
+  build folder, rebuilt from the placement of run 013; a clean clone's CI run
+  rebuilt the same layout to the byte, without the whole sign-off.
 
 The tools the project needs are the machine's `signoff` command and those
 listed in `tools/README.rst`.
