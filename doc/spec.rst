@@ -1043,6 +1043,12 @@ except flits held behind a paused egress.
 A short four-state simulation checks that no control output is unknown after
 reset.
 
+For the idle-to-full-load power ratio, test=idle and test=workload run with
+``+prime``, which first moves traffic that writes every register, and with
+``+hold_read_data``, with which the macro model keeps its read data between
+reads. Each window is measured from the first clock edge at which no register
+is unknown, and the power check fails if a register is unknown inside it.
+
 Formal models
 -------------
 

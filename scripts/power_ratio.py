@@ -21,11 +21,19 @@ STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 REPORT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_report.tcl")
 
 # Both runs are measured over the window that the testbench prints. The workload's opens when
-# every port has moved eight flits each way and closes when the first sender has sent its last
-# flit, so every port is at full rate throughout. The idle run's opens 50 cycles after every
-# port is up and holds all its credits, and lasts 2200 cycles. Neither holds reset or bring-up,
-# in which every regional gate is open.
+# every port has moved eight flits each way since the priming traffic below and closes when the
+# first sender has sent its last flit, so every port is at full rate throughout. The idle run's
+# opens 50 cycles after the priming traffic has drained and every port holds all its credits, and
+# lasts 2200 cycles. Neither holds reset or bring-up, in which every regional gate is open.
 RUNS = (("idle", "idle"), ("full", "workload"))
+
+# Registers without reset are unknown until traffic writes them, and the analysis can't count
+# switching behind an unknown value. With +prime each run first moves traffic that writes every
+# register, and with +hold_read_data the macro model keeps its read data between reads, which the
+# read engine's XI register loads whenever it is free. A window opens no earlier than the first
+# clock edge by which every register has been known as long as a run from time zero shows, and no
+# register may be unknown inside it.
+PRIME = ("+prime", "+hold_read_data")
 
 
 def copy_inputs(options, work):
@@ -71,24 +79,31 @@ def read_activity_header(path):
 
 
 def instance_cells(netlist, cells):
-    """Cell of every instance in the netlist, with the input and output pins of its Liberty view."""
+    """Input and output pins of every instance in the netlist, from its cell's Liberty view, and the
+    flops and clock gates among the instances."""
     pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     pins = {}
     for name, cell in cells.items():
         directions = {pin: group.get("direction") for pin, group in cell["pins"].items()}
         pins[name] = ({pin for pin, way in directions.items() if way == "input"},
                       {pin for pin, way in directions.items() if way == "output"})
+    stateful = {name for name, cell in cells.items() if cell["state"] or "clock_gating_integrated_cell" in cell}
     instances = {}
+    registers = set()
     for line in open(netlist):
         match = pattern.match(line)
         if match and match.group(1) in pins:
-            instances[match.group(2).lstrip("\\")] = pins[match.group(1)]
-    return instances
+            instance = match.group(2).lstrip("\\")
+            instances[instance] = pins[match.group(1)]
+            if match.group(1) in stateful:
+                registers.add(instance)
+    if not registers:
+        raise CheckError(f"no flop or clock gate found in {netlist}")
+    return instances, registers
 
 
-def read_unknowns(path, instances):
-    """Count the unknowns of a SAIF file, and list the cells whose output is unknown for a time
-    while one of their inputs switches, where an unknown may hide switching."""
+def read_activity(path, instances):
+    """Count the unknowns of a SAIF file, and keep the unknown time and toggle count of every cell pin."""
     entry = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)")
     stack = []
     seen = {}
@@ -113,23 +128,67 @@ def read_unknowns(path, instances):
         unknown += int(match.group(4)) > 0
         scope = next((name for name in reversed(stack) if name), None)
         if scope in instances:
-            seen.setdefault(scope, {})[match.group(1)] = (int(match.group(4)) > 0, int(match.group(5)) > 0)
+            seen.setdefault(scope, {})[match.group(1)] = (int(match.group(4)), int(match.group(5)))
     if entries == 0:
         raise CheckError(f"{path} holds no activity")
+    return entries, unknown, seen
+
+
+def hiding_cells(seen, instances):
+    """Cells whose output is unknown for a time while one of their inputs switches, where an unknown
+    may hide switching."""
     hiding = []
     for name, pins in seen.items():
         inputs, outputs = instances[name]
-        if any(pins.get(pin, (False, False))[0] for pin in outputs) and \
-                any(pins.get(pin, (False, False))[1] for pin in inputs):
+        if any(pins.get(pin, (0, 0))[0] > 0 for pin in outputs) and \
+                any(pins.get(pin, (0, 0))[1] > 0 for pin in inputs):
             hiding.append(name)
-    return entries, unknown, sorted(hiding)
+    return sorted(hiding)
 
 
-def simulate_window(options, name, test, files):
-    """Run the test whole for its window and verdict, then again with activity over that window."""
+def register_unknowns(seen, instances, registers, path):
+    """Picoseconds for which each flop or clock gate had an unknown output."""
+    times = {}
+    for name in sorted(registers):
+        pins = seen.get(name, {})
+        missing = [pin for pin in sorted(instances[name][1]) if pin not in pins]
+        if missing:
+            raise CheckError(f"{path} has no activity for {name}/{missing[0]}")
+        times[name] = max(pins[pin][0] for pin in instances[name][1])
+    return times
+
+
+def record_activity(options, template, files, folder, plusargs, printed, marker, label, start_ps, stop_ps):
+    """Run the test again, cut at stop_ps, with activity from start_ps. It takes the same course as
+    the first run, because netlist, bench and seed are the same, and its printed lines are held to that."""
+    os.makedirs(folder, exist_ok=True)
+    activity = os.path.abspath(os.path.join(folder, f"{label}.saif"))
+    if os.path.exists(activity):
+        os.remove(activity)
+    recording = options.activity.format(activity=activity, scope=f"{BENCH_TOP}.{DUT_INSTANCE}", start=start_ps,
+                                        stop=stop_ps, threads=options.threads, seed=options.seed)
+    status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, folder, plusargs + [recording],
+                                             options.timeout)
+    again = bench_lines(lines)
+    if not again or again != printed[:len(again)] or marker not in again:
+        layout_sim.tail(lines)
+        raise CheckError(f"the {label} run took another course when its activity was recorded (see {log})")
+
+    # Hold the recorded time to the span. The run ends at its last event before the span closes,
+    # which can be up to a clock period early.
+    duration_ps = read_activity_header(activity)
+    short_ps = (stop_ps - start_ps) - duration_ps
+    if not 0 <= short_ps <= options.period * 1000:
+        raise CheckError(f"the {label} activity covers {duration_ps / 1000:.1f} ns of a "
+                         f"{(stop_ps - start_ps) / 1000:.0f} ns span")
+    return activity, duration_ps
+
+
+def simulate_window(options, name, test, files, instances, registers):
+    """Run the test whole for its window and verdict, then from time zero to the window's end to see when
+    every register is known, then again with activity over the window from that time on."""
     folder = os.path.join(options.work, name)
-    plusargs = [f"+test={test}", f"+period_ns={options.period}"]
-    settings = dict(threads=options.threads, seed=options.seed)
+    plusargs = [f"+test={test}", f"+period_ns={options.period}", *PRIME]
     template = options.simulate.replace("{threads}", str(options.threads)).replace("{seed}", str(options.seed))
 
     # Run the test whole
@@ -146,36 +205,33 @@ def simulate_window(options, name, test, files):
     if end_ns <= start_ns:
         raise CheckError(f"the {test} window is empty ({start_ns:.0f} to {end_ns:.0f} ns)")
     for line in printed:
-        if line.startswith(("FIGURE", "BENCH")) or "window of" in line:
+        if line.startswith(("FIGURE", "BENCH")) or "window of" in line or "prime:" in line:
             print(f"  {line}")
-
-    # Run it again, cut at the window's end, with activity from its start. The window is known
-    # only once a run has printed it. The second run takes the same course as the first, because
-    # netlist, bench and seed are the same, and its printed lines are held to that.
-    windowed = os.path.join(folder, "window")
-    os.makedirs(windowed, exist_ok=True)
-    activity = os.path.abspath(os.path.join(windowed, f"{name}.saif"))
-    if os.path.exists(activity):
-        os.remove(activity)
-    start_ps = int(round(start_ns * 1000))
+    marker = f"FIGURE {test}_start_ns {start_ns:.0f}"
+    bench_start_ps = int(round(start_ns * 1000))
     stop_ps = int(round(end_ns * 1000))
-    recording = options.activity.format(activity=activity, scope=f"{BENCH_TOP}.{DUT_INSTANCE}",
-                                        start=start_ps, stop=stop_ps, **settings)
-    status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, windowed, plusargs + [recording],
-                                             options.timeout)
-    again = bench_lines(lines)
-    if not again or again != printed[:len(again)] or f"FIGURE {test}_start_ns {start_ns:.0f}" not in again:
-        layout_sim.tail(lines)
-        raise CheckError(f"the {test} run took another course when its activity was recorded (see {log})")
 
-    # Hold the recorded time to the window. The run ends at its last event before the window
-    # closes, which can be up to a clock period early.
-    duration_ps = read_activity_header(activity)
-    short_ps = (stop_ps - start_ps) - duration_ps
-    if not 0 <= short_ps <= options.period * 1000:
-        raise CheckError(f"the {test} activity covers {duration_ps / 1000:.1f} ns of a "
-                         f"{end_ns - start_ns:.0f} ns window")
-    return activity, start_ns, end_ns, duration_ps
+    # Find when the last register became known. Every register starts unknown, so its unknown time
+    # from time zero is the time at which it was first known. The window's own activity is checked
+    # again later, because a register could fall back to unknown.
+    known_run = os.path.join(folder, "known")
+    activity, _ = record_activity(options, template, files, known_run, plusargs, printed, marker, test, 0, stop_ps)
+    unknown = register_unknowns(read_activity(activity, instances)[2], instances, registers, activity)
+    last = max(unknown, key=lambda register: (unknown[register], register))
+    known_ps = unknown[last]
+    period_ps = int(round(options.period * 1000))
+    start_ps = bench_start_ps + max(0, -(-(known_ps - bench_start_ps) // period_ps)) * period_ps
+    if start_ps >= stop_ps:
+        late = sum(1 for time in unknown.values() if time > bench_start_ps)
+        raise CheckError(f"{late} registers of the {test} run are unknown after its window opens at "
+                         f"{start_ns:.0f} ns, and {last} stays unknown for {known_ps / 1000:.1f} ns, past the "
+                         f"window's end at {end_ns:.0f} ns")
+    os.remove(activity)
+
+    # Run it again, cut at the window's end, with activity from its start
+    activity, duration_ps = record_activity(options, template, files, os.path.join(folder, "window"), plusargs,
+                                            printed, marker, name, start_ps, stop_ps)
+    return activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps
 
 
 def edit_activity(activity, script):
@@ -289,6 +345,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--idle-edit", help="sed script applied to the idle activity")
+    parser.add_argument("--full-edit", help="sed script applied to the full-load activity")
     options = parser.parse_args()
     clock = layout_sim.Stopwatch("check-power")
 
@@ -300,23 +357,29 @@ def main():
         models, cells = layout_sim.write_models(copies["netlist"], options.work, options.liberty, options.lef,
                                                 options.macro_model)
         clock.lap(f"wrote {len(cells)} cell models from Liberty")
-        instances = instance_cells(copies["netlist"], cells)
+        instances, registers = instance_cells(copies["netlist"], cells)
         bench = [path for path in options.bench if path not in options.macro_model]
         files = [models] + options.macro_model + [copies["netlist"]] + bench
 
         # Simulate and report each run
         results = {}
+        windows = {}
+        edits = {"idle": options.idle_edit, "full": options.full_edit}
         for name, test in RUNS:
-            activity, start_ns, end_ns, duration_ps = simulate_window(options, name, test, files)
-            clock.lap(f"{name}: ran test={test} twice, activity over {duration_ps / 1000:.1f} ns "
-                      f"from {start_ns:.0f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
-            if name == "idle" and options.idle_edit:
-                activity = edit_activity(activity, options.idle_edit)
-                clock.lap(f"{name}: edited the activity with {options.idle_edit}")
+            activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps = \
+                simulate_window(options, name, test, files, instances, registers)
+            clock.lap(f"{name}: ran test={test} three times, every one of {len(registers)} registers known "
+                      f"{known_ps / 1000:.1f} ns into the run (last {last}), the bench's window opens at "
+                      f"{bench_start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
+                      f"{start_ps / 1000:.1f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
+            if edits[name]:
+                activity = edit_activity(activity, edits[name])
+                clock.lap(f"{name}: edited the activity with {edits[name]}")
 
             # Refuse unknowns that may hide idle switching. Unknowns at full load only lower the
             # full figure, which makes the ratio worse, so they are counted and passed.
-            entries, unknown, hiding = read_unknowns(activity, instances)
+            entries, unknown, seen = read_activity(activity, instances)
+            hiding = hiding_cells(seen, instances)
             clock.lap(f"{name}: {unknown} of {entries} pins and nets unknown for a time, {len(hiding)} cells "
                       f"with an unknown output while an input switches")
             if name == "idle" and hiding:
@@ -332,7 +395,18 @@ def main():
                       f"clock {totals['Clock'] * 1e3:.3f}), {report['macros']} macros "
                       f"{totals['Macro'] * 1e3:.3f} mW left out, activity on {annotated} of {pins} pins, "
                       f"{report['bare_nets']} of {report['nets']} nets without parasitics")
+
+            # Refuse any register unknown inside the window. This comes after the report, so that a file
+            # whose names match no pin fails on its annotation.
+            late = {register: time for register, time in register_unknowns(seen, instances, registers,
+                                                                            activity).items() if time > 0}
+            if late:
+                first = min(late)
+                raise CheckError(f"{len(late)} registers of the {name} run are unknown inside its window "
+                                 f"(first {first}, for {late[first] / 1000:.1f} ns)")
+            clock.lap(f"{name}: no register unknown inside the window")
             results[name] = standard
+            windows[name] = f"{duration_ps / 1000 / options.period:.0f} cycles from {start_ps / 1000:.1f} ns"
     except (CheckError, ValueError, OSError) as problem:
         print(f"check-power: FAIL, {problem} ({clock.total():.0f} s)")
         return 1
@@ -341,7 +415,7 @@ def main():
     idle, full = results["idle"], results["full"]
     percent = 100.0 * idle / full
     summary = (f"idle {idle * 1e3:.3f} mW is {percent:.2f}% of full load {full * 1e3:.3f} mW, "
-               f"standard cells at {options.corner}")
+               f"standard cells at {options.corner}, windows of {windows['idle']} and {windows['full']}")
     if percent > LIMIT_PERCENT:
         print(f"check-power: FAIL, {summary}, over the {LIMIT_PERCENT:.0f}% limit ({clock.total():.0f} s)")
         return 1

@@ -68,6 +68,7 @@ module raisin_voq_tb;
   // Run settings
   string test_name;
   int seed;
+  bit prime;
   real period_ns;
   real high_ns;
   real low_ns;
@@ -1061,13 +1062,70 @@ module raisin_voq_tb;
     return 1'b1;
   endfunction
 
+  // Write every register before a power window
+  // Registers without reset stay unknown in simulation until traffic writes them, and the power analysis
+  // can't count switching behind an unknown value. Slots are taken lowest first, so the second fill frees
+  // one slot at egress 0 to put a flit behind slot 31. The random pauses fill the egress queues and leave
+  // accepts pending behind stalled reads.
+  task automatic prime_registers();
+    progress("prime: a completion in every slot, behind paused egress ports");
+    for (int j = 0; j < NUM_PORTS; j++)
+      hold_pause(j, 1'b1);
+    for (int i = 0; i < NUM_PORTS; i++)
+      repeat (SLOTS) send(i, (i + 1) % NUM_PORTS, CLASS_COMPLETION);
+    while (!senders_idle())
+      @(step_done);
+    pause_defaults();
+    wait_drain();
+
+    progress("prime: a flit in every VOQ and one behind every slot");
+    for (int j = 0; j < NUM_PORTS; j++)
+      hold_pause(j, 1'b1);
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int e = 0; e < NUM_PORTS; e++)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          send(i, e, c);
+      repeat (SLOTS - NUM_PORTS * NUM_CLASSES + 1) send(i, 1 + i % (NUM_PORTS - 1), CLASS_POSTED);
+    end
+    for (int i = 0; i < NUM_PORTS; i++)
+      while (queued(i) > 1 || sender_flit[i] != null)
+        @(step_done);
+    pause_level[0] = 1'b0;
+    while (!senders_idle())
+      @(step_done);
+    pause_defaults();
+    wait_drain();
+
+    progress("prime: random traffic with random pauses on every egress");
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      auto_on[i] = 1'b1;
+      auto_mode[i] = 0;
+      gap_percent[i] = 5;
+      pause_mode[i] = 2;
+      pause_percent[i] = 8;
+      pause_longest[i] = 24;
+    end
+    wait_cycles(1500);
+    settle_and_check();
+    for (int i = 0; i < NUM_PORTS; i++)
+      auto_sent[i] = 0;
+  endtask
+
   // Runs
 
   task automatic run_workload();
     real figure;
     bit opened;
+    int ingress_before[NUM_PORTS];
+    int egress_before[NUM_PORTS];
     progress("workload: every port at full rate, egress permutation every 4 flits");
     bring_up();
+    if (prime)
+      prime_registers();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ingress_before[p] = model.ingress_flits[p];
+      egress_before[p] = model.egress_flits[p];
+    end
     make_permutations();
     permutation_block = 4;
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -1086,7 +1144,7 @@ module raisin_voq_tb;
       @(step_done);
       opened = 1'b1;
       for (int p = 0; p < NUM_PORTS; p++)
-        if (model.ingress_flits[p] < 8 || model.egress_flits[p] < 8)
+        if (model.ingress_flits[p] - ingress_before[p] < 8 || model.egress_flits[p] - egress_before[p] < 8)
           opened = 1'b0;
     end
     start_window();
@@ -1160,6 +1218,8 @@ module raisin_voq_tb;
     longint start_ns;
     progress("idle: every port up, no flits");
     bring_up();
+    if (prime)
+      prime_registers();
     wait_cycles(50);
     beats_before = model.delivered_total;
     start_ns = longint'($realtime);
@@ -1962,6 +2022,7 @@ module raisin_voq_tb;
       seed = 1;
     model = new(64'(seed) ^ 64'($urandom));
     model.trace = $test$plusargs("trace");
+    prime = $test$plusargs("prime");
 
     // Drive idle inputs
     core_rst_n = 1'b0;

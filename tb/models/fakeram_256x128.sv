@@ -10,6 +10,12 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  bit           hold_read;
+
+  // Keep the read data between reads when asked. The power runs do, because the read engine
+  // loads that data into its XI register whenever XI is free, and an unknown register hides
+  // switching from the power analysis.
+  initial hold_read = $test$plusargs("hold_read_data");
 
   // A write replaces the word and the read port shows the old word. An
   // unknown address or write enable spoils the whole array, as in the macro.
@@ -24,7 +30,7 @@ module fakeram_256x128 (
           mem[addr_in] <= wd_in;
         rd_out <= mem[addr_in];
       end
-    end else begin
+    end else if (!hold_read) begin
       rd_out <= 'x;
     end
   end
