@@ -7,6 +7,8 @@ SHELL := /bin/bash
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD   := build
 CONFIG  := signoff/raisin_voq.toml
+# Extra options of the whole sign-off in make signoff, such as --release for a release run
+SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
 include tools/tools.mk
@@ -29,7 +31,7 @@ help:
 	@echo "make views       hand-off views of the final layout in build/views, each read back"
 	@echo "make views-cases each read-back of the views on a bad view"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from a clean build, then sign-off"
+	@echo "make signoff     every level from a clean build, then sign-off (SIGNOFF_FLAGS=--release for a release)"
 
 # Run every landing check, and count them
 ci:
@@ -123,5 +125,5 @@ own-check-cases:
 signoff: $(BUILD)/flow/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-route own-checks || status=1; \
-	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/raisin_voq || status=1; \
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq || status=1; \
 	exit $$status
