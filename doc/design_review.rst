@@ -103,7 +103,7 @@ are described in the document Protocol models.
      - The ICG needs 52 ps of setup and the gates run ahead of the leaves by
        up to 250 ps, so ``ing_valid`` has 162 ps to reach its gate, not 240 ps.
      - minor
-     - The budgets are restated, regional trees are hauled on wide M7 and
+     - The budgets are restated, regional trees are hauled on wide M5 to M7 wires and
        built in two levels, the gates, their enable drivers and the tree are
        SLVT, and no egress credit enable path remains. Gate to mean leaf is
        177 ps to 187 ps at TT and 225 ps to 239 ps at SS (run 015), and the

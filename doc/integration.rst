@@ -87,8 +87,8 @@ lie wholly inside the block.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
-latency below, at each corner. The clock report of run 015 gives these
-arrivals, as the mean of early and late arrival under the 5% derates.
+latency below, at each corner. The clock report of run 016
+(``runs/016-clock-report.txt``) gives these arrivals, as the mean of early and late arrival under the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ Each budget counts from the mean clock arrival at the block's registers. An
 input may arrive as late as its budget after that edge and must hold until the
 edge itself. An output is valid one period minus its budget after that edge
 and changes no earlier than the edge. Measured from the edge at the core_clk
-pin, a flit input at SS may therefore arrive up to 388.7 + 410 = 798.7 ps late.
+pin, a flit input at SS may therefore arrive up to 316.3 + 410 = 726.3 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +245,9 @@ pin, a flit input at SS may therefore arrive up to 388.7 + 410 = 798.7 ps late.
 ``test_mode`` and ``scan_en`` are held by case analysis in both modes and are
 not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
-gates through one OR gate and leave the block 162 ps inside, so their input
-budget cannot be traded. On the final layout the flow's timing gives these
+gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
+Specification, section Gate enable budget), so their input budget cannot be
+traded. On the final layout the flow's timing gives these
 paths +43.2 ps or more, and the worst setup path of the sign-off of run 016,
 +32.6 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
 is driven by a register.

@@ -69,7 +69,7 @@ The models keep the rules of the block and scale its sizes down as follows.
    beats per flit          16        a head and a tail  4 (2 words)
    posted count width      7 bits    2 bits             2 bits
    near the end of a flit  8 beats   tail left          2 beats
-   read buffer             3 beats   none               3 beats
+   read buffer             4 beats   none               3 beats
    egress queue            2 to 9    none               none
    ======================  ========  =================  ================
 
@@ -291,7 +291,7 @@ while beats of its previous flit still wait behind a paused egress, so the
 count runs past the flit's length. The near-end status therefore counts
 the beats still in the read engine, as the decision above states.
 
-The specification allows discards in any class order. Broken variant 5 of
+An earlier version of the specification allowed discards in any class order. Broken variant 5 of
 the message model shows that the order must be fair. If a fully received
 completion for a disabled egress is passed over while later posted flits
 for that egress are discarded, each of them counts as dequeued and the
@@ -301,7 +301,7 @@ waits for posted flits that may never come. At full size this takes 64
 posted flits passing one completion, which a scan that moves on whenever
 the head of its class is not ready cannot do.
 
-A trace of that earlier model also showed an ingress port whose reads were
+A trace of an earlier version of the message model also showed an ingress port whose reads were
 all issued, with its last beats held by a paused egress, being matched to a
 second egress that then stayed reserved for the whole pause. This costs
 throughput only, which the models do not check, and it is the case of the

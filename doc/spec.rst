@@ -10,7 +10,7 @@ their port, queued by egress port and ordering class, matched to egress ports by
 an iterative round-robin matcher, and moved through a registered 128-bit
 crossbar into eight egress queues built from flip-flops. The block is
 implemented in ASAP7 at a 1.1 GHz core clock as one flat level, ``raisin_voq``,
-of about 85,000 placed cells and 16 SRAM macros.
+of about 106,000 synthesized cells with its 16 SRAM macros (section Sizing).
 
 What you see at the ports and registers, with its cycle rules, is given in the
 document Raisin-VOQ Interface. Cycle numbers here follow its section Cycle
@@ -613,8 +613,12 @@ with cells and macros counted over the core.
        = 249.8 um
    * - height
      - 84 (north row) + 72 (band) + 84 (south row) = 240 um
-   * - die
+   * - core, as planned
      - 249.8 um x 240 um = 59,950 um2, 62.5% utilization, aspect 1.04
+
+The built core, sized from the scan netlist, is 249.534 um x 240.840 um
+(60,098 um2) at 62.7% utilization, with an east strip of 63.8 um and a band of
+72.8 um. It sits 2.16 um inside a die of 253.854 um x 245.160 um (62,235 um2).
 
 Macros
 ------
@@ -675,7 +679,8 @@ westmost. Each macro is turned so that its clock pin is next to the band.
      - MX
      - R0
 
-The north macros span y 156 um to 240 um and the south macros y 0 to 84 um.
+In core coordinates the north macros span y 156.84 um to 240.84 um and the
+south macros y 0 to 84 um.
 The macros end at x 185.76 um, and the east strip fills the 64 um to the east
 edge.
 
@@ -683,8 +688,8 @@ Regions
 -------
 
 The west strip, 20 um wide, holds the ingress input registers. The east strip,
-64 um wide, holds the egress queues, which at depth 8 take about 7,400 um2, or
-48% of it. The band between the macro rows, 72 um tall, holds each ingress
+64 um wide, holds the egress queues, which the plan sized at depth 8 to about
+7,400 um2, or 48% of it. The band between the macro rows, 72 um tall, holds each ingress
 manager beside its column, the matcher at the center, the crossbar with its
 output multiplexers at the east side, ``clock_root`` at the top center below
 the clock pins, and ``reg_block`` at the bottom center below the matcher. The
@@ -756,7 +761,7 @@ built by script from placed buffers: one strong buffer in the middle of the
 gate cluster drives all 17 regional gates. The channel has no cell rows, so
 the test multiplexers stay at the root, and the pin's 88 um wire to them is
 driven by the parent. The test multiplexers, the trunk and every buffer of the
-tree are SLVT cells, which took about 12% off the insertion delay at SS for a
+tree are SLVT cells, which took about 13% off the insertion delay at SS (run 015) for a
 fraction of a percent of the cells. The regional gates are the SLVT ICG of
 drive 5. Their enable setup at SS is about 6 ps shorter than the LVT cell's,
 and the drive keeps the edge at the haul buffers of a gate with seven hauls
@@ -773,8 +778,9 @@ Each group gets a tap beside it and a haul on wide M5 to M7 wires from a buffer
 beside the gate, with a repeater halfway on a haul longer than 120 um. The
 ungated core branch and cfg_clk get the same levels and hauls from their own
 heads, because their registers spread over the die too. The clock tree
-builder's own binary trees took four levels and about 180 ps below an ingress
-tap, where the two levels take about 80 ps.
+builder's own binary trees took four levels and 170 ps to 190 ps at SS below
+an ingress tap (run 010), where the tap, middle and leaf buffers of the two
+levels took about 105 ps in LVT (run 013).
 
 Each SRAM is clocked by a buffer of its own beside its clock pin, driven from
 the tap net of the nearest middle buffer of its region. It is therefore
@@ -799,16 +805,17 @@ nets no edge. The
 project's clock report gives trunk arrival at each gate, gate-to-leaf delay,
 insertion delay and skew per region at the slow, fast and typical corners.
 Its figures are nominal arrivals, the mean of the early and late arrival under
-the 5% derates. The README gives the latest figures.
+the 5% derates.
 
 Every pin of the clock tree, from the clock pins through the test multiplexers,
 the regional gates and the buffers to the register and SRAM clock pins, must
 see an edge of at most 60 ps in both modes and at every corner. Sign-off holds
 the register clock pins to 60 ps at the typical corner only. The tree is held
 to the same figure at the slow corner, where its edges are slowest, so that it
-meets the typical bar with room. On the final layout of run 013 the register
-clock pins read at most 50.5 ps at TT and 64.1 ps at SS, about 1.27 times as
-much, so a tree that meets 60 ps at SS reaches about 47 ps at TT. The kit's
+meets the typical bar with room. On the layout of run 013 the register
+clock pins read at most 50.5 ps at TT and 64.1 ps at SS in the flow, about 1.27
+times as much, so a tree that meets 60 ps at SS reaches about 47 ps at TT. The
+final layout reads 31.4 ps at TT in sign-off (run 016). The kit's
 flops accept clock edges up to 320 ps, and at SS their clock-to-output delay
 grows by only about 6 ps between 40 ps and 80 ps of clock slew, so the limit
 comes from the sign-off bar and not from the cells. The constraints of both
@@ -875,7 +882,7 @@ Cells by unit
 
 The table counts the registers and cells of each unit in the synthesized
 netlist of the frozen RTL at ``OQ_DEPTH`` 2, which has the 105,606 cells that
-runs 006 and 013 report. It was generated by ``scripts/unit_sizes.py`` from
+runs 002 and 006 report (105,590 standard cells and the 16 macros). It was generated by ``scripts/unit_sizes.py`` from
 that netlist, which the script reads with the Liberty files of its cells
 (``--netlist`` and ``--liberty``).
 
@@ -1008,7 +1015,8 @@ beat appears while ``egr_up`` is low.
        reads held for buffer room and senders stopping inside a word
    * - test=ordering
      - mixed classes, more than 128 posted flits between completions on one
-       pair, the DR3 pattern with its starved flit bounded, and a completion
+       pair, the pattern of finding DR3 (Raisin-VOQ Design Review) with its starved
+       flit bounded, and a completion
        ahead of a posted backlog
    * - test=enables
      - each side disabled and enabled in each cycle of a flit and around a
@@ -1018,8 +1026,8 @@ beat appears while ``egr_up`` is low.
    * - test=matcher
      - several idle ingress ports queued for one busy egress, pairs ending in
        step against a third port on every ingress and egress pair (the starved
-       flit must leave between 1,024 and 1,300 cycles), the second review's
-       case 1 under contention and under a pause
+       flit must leave between 1,024 and 1,300 cycles), finding R2-1 of
+       Raisin-VOQ Design Review under contention and under a pause
    * - test=reset_core
      - core reset alone at its minimum length in mid-traffic, from a random
        start state and in each cycle of a counter event crossing to cfg_clk,

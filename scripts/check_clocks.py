@@ -6,7 +6,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-# Targets of the specification and the plan, in ps
+# Targets of the specification, in ps
 TRUNK_MAX = 150.0
 GATE_SPREAD_MAX = 20.0
 GATE_TO_LEAF_MAX = 250.0
