@@ -7,10 +7,9 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
 specified in Raisin-VOQ Interface. The figures below come from the final
-layout of commit ``520ac63`` (runs 015 and 016), which passed the whole
-sign-off, and from the views that ``make views`` wrote from that layout. The
-scan chain table comes from the layout of run 013, whose chains hold the same
-flops.
+layout of commit ``520ac63`` (runs 015 and 016), which the release run 018
+rebuilt to the byte from a fresh clone and signed off again, and from the views
+that ``make views`` wrote in that run.
 
 
 Outline and pins
@@ -87,8 +86,9 @@ lie wholly inside the block.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
-latency below, at each corner. The clock report of run 016
-(``runs/016-clock-report.txt``) gives these arrivals, as the mean of early and late arrival under the 5% derates.
+latency below, at each corner. The clock report of the release run 018
+(``runs/018-clock-report.txt``) gives these arrivals, as the mean of early and
+late arrival under the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
        251.69 um
 
-Connect your grid to every strap. The sign-off of run 016 fed each supply at
+Connect your grid to every strap. The release sign-off (run 018) fed each supply at
 its M9 straps, at the TT corner, and found a static IR drop of 1.484% on VDD
 and 1.466% on VSS, so the block uses 49% of the specification's 3% per rail. Drops in a
 hierarchy add, so the drop of your grid down to the straps must fit in what
@@ -248,7 +248,7 @@ every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
 Specification, section Gate enable budget), so their input budget cannot be
 traded. On the final layout the flow's timing gives these
-paths +43.2 ps or more, and the worst setup path of the sign-off of run 016,
+paths +43.2 ps or more, and the worst setup path of the release sign-off (run 018),
 +32.6 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
 is driven by a register.
 
@@ -260,8 +260,8 @@ The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
 ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
 data that it shifts where it passes an odd number of inversions. The SRAM
 macros are not in the chains. The table comes from the scan shift check
-(``make check-scan``) on the final layout of run 013, which shifted a pattern
-through every chain without a wrong bit.
+(``make check-scan``) in the release run 018, which shifted a pattern through
+every chain of the final layout without a wrong bit.
 
 .. list-table::
    :header-rows: 1

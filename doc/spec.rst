@@ -978,8 +978,8 @@ Each ingress manager comes to 2,434 registers and about 9,700 cells with its
 two macros, so the eight of them hold 73% of the cells. The planned size is
 therefore corrected to about 106,000 synthesized cells, the 16 macros among
 them (105,606 at ``OQ_DEPTH`` 2). The flow swaps every register for a scan flop and
-adds clock trees and buffers, and the final layout of run 015 holds 127,956
-cells.
+adds clock trees and buffers, and the final layout holds 127,957
+cells (run 018).
 
 
 Verification

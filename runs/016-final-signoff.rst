@@ -57,11 +57,11 @@ that the ECO stage aims at (the flow's own extraction reads +5.7 ps on the
 same path). It is an input port path, the class of hold buffers whose cause
 run 015 leaves open. The drop rose by about 0.15 points, and its worst point
 is now at the clock buffers beside the root, which are SLVT. The release run
-from a clean checkout, with ``make views`` in the same checkout, has not been
-run; ``make views`` ran on this build folder in 2 min 41 s and read every view
-back.
+from a clean checkout, with ``make views`` in the same checkout, was not part
+of this run (it is run 018). ``make views`` ran on this build folder in
+2 min 41 s and read every view back.
 
-The landing checks (``make ci``) then ran on a clean clone of commit 135f3ee,
-with an empty home folder and an empty build folder, in 1,782 s, all nine
-steps passing. That clean build rebuilt the signed-off ``final.def`` to the
+The landing checks (``make ci``, run 017) then ran on a clean clone of commit
+135f3ee, with an empty home folder and an empty build folder, in 1,782 s, all
+nine steps passing. That clean build rebuilt the signed-off ``final.def`` to the
 byte, and every own check and bad case passed on it again.

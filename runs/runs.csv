@@ -9,6 +9,7 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 005,2026-12-23,as 005a with port and scan input buffers,place,54.1,0,1.2,12604,,18517,121143,67.9
 006,2026-12-24,88fb466 (RTL of 9b98f80),place,49.2,0,0.8,,,18178,117739,67.6
 007,2026-12-24,96d9b4b,route,-26.4,-172.4,-9.0,,0,19994,137589,70.7
+008,2026-12-24,CI on a clean clone of 96d9b4b,route,-26.4,-172.4,-9.0,,0,19994,137589,70.7
 009,2026-12-24,whole sign-off of the layout of run 007,signoff,-43.1,-364.2,-16.2,,0,19994,137589,70.7
 010a,2026-12-24,layout of run 007 with the ECO stage,eco,-40.0,-370.4,9.8,,0,20063,138472,70.8
 010b,2026-12-24,two-level regional trees with the ECO stage,eco,-3.1,-4.5,9.8,,0,20200,139646,71.0
@@ -20,5 +21,6 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 013,2026-12-24,476b4ad with whole sign-off (pass; sign-off setup +5.7 ps),signoff,3.3,0,9.8,,0,20195,139140,71.0
 014,2026-12-24,CI on a clean clone of 3b657f7,eco,3.3,0,9.8,,0,20195,139140,71.0
 015,2026-12-24,9b39cd1 SLVT clock tree on the placement of run 013 (step 3),eco,25.4,0,5.7,,0,19342,127956,69.6
-016,2026-12-24,520ac63 with whole sign-off (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127956,69.6
-017,2026-12-24,CI on a clean clone of 135f3ee,eco,25.4,0,5.7,,0,19342,127956,69.6
+016,2026-12-24,520ac63 with whole sign-off (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127957,69.6
+017,2026-12-24,CI on a clean clone of 135f3ee,eco,25.4,0,5.7,,0,19342,127957,69.6
+018,2026-12-24,release 1.0: 8cbd721 from a fresh clone with whole sign-off under --release (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127957,69.6
