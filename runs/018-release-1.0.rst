@@ -130,3 +130,9 @@ at. The input ports keep 5,534 of the hold buffers, because the branches that
 are balanced at SS drift apart at FF under the derates (run 015). Every figure
 that rests on the SRAM's typical-only timing view, and the power and IR-drop
 figures that count each macro at 4 mW, are estimates.
+
+The landing checks (``make ci``, run 019) then ran on a clean clone of commit
+f624408, with an empty home folder and an empty build folder, in 3,518 s, all
+nine steps passing. The windowed power check and its six bad cases now take
+about 25 minutes of that. The clean build gave the same ``final.def`` as the
+release run.

@@ -24,3 +24,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 016,2026-12-24,520ac63 with whole sign-off (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127957,69.6
 017,2026-12-24,CI on a clean clone of 135f3ee,eco,25.4,0,5.7,,0,19342,127957,69.6
 018,2026-12-24,release 1.0: 8cbd721 from a fresh clone with whole sign-off under --release (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127957,69.6
+019,2026-12-24,CI on a clean clone of f624408 (9 of 9 steps in 3518 s),eco,25.4,0,5.7,,0,19342,127957,69.6
