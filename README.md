@@ -99,7 +99,8 @@ Open, listed in `signoff/pending`: nothing.
 Open, and not measured by a check:
 
 - The sign-off hold margin at FF is +4.0 ps, below the 5 ps that the ECO stage
-  aims at, on an input port path (`runs/018-release-1.0.rst`).
+  aims at, on an input port path (`runs/018-release-1.0.rst`). The flow's own
+  extraction reads +5.7 ps on the same path.
 - The planned size is corrected to about 106,000 synthesized cells with the
   16 macros (105,606 at the smallest queue depth), because no depth reaches the
   plan's 85,000 placed cells. The specification's section Sizing gives the
@@ -112,9 +113,9 @@ Open, and not measured by a check:
 - The input ports still take 5,534 hold buffers at FF, because the branches
   that were balanced at SS drift apart at FF under the derates
   (`runs/015-slvt-tree.rst`).
-- Three mutants of the sign-off draws are not caught by the testbench. The reset of the class field of an
-  ingress crossbar input register (`ingress_reader.sv`, `xi_class`) cannot
-  reach a port, because the crossbar reads that field only when it takes a
+- Three mutants of the sign-off draws are not caught by the testbench. The
+  reset of the class field of an ingress crossbar input register
+  (`ingress_reader.sv`, `xi_class`) cannot reach a port, because the crossbar reads that field only when it takes a
   beat, and the register's valid bit rises only at an edge that loads the
   field too. Sign-off proved it equivalent in run 018 and has left it
   undecided in earlier runs. The read buffer's write pointer resets to zero and
