@@ -21,8 +21,6 @@ include flow/views.mk
 
 .PHONY: help ci check-function check-early check-floorplan check-route-cases own-checks own-cases own-check-cases signoff
 
-CI_STEPS := check-function place check-early check-floorplan route eco check-route own-checks own-cases
-
 help:
 	@echo "make ci          the landing checks (README)"
 	@echo "make sim TEST=x  one testbench run in the simulator"
@@ -33,15 +31,122 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then sign-off (SIGNOFF_FLAGS=--release for a release)"
 
+# Landing checks, each step a make target with its own log in $(CI_DIR). Steps run side by
+# side within CI_THREADS, each started once the step that it waits for has passed, in the order
+# listed here so that the longest start first. A step that only reads a layout waits for the
+# stage that writes it, so that no two makes build one target at once.
+CI_DIR      := $(BUILD)/ci
+CI_THREADS  ?= $(shell nproc)
+CI_FLOW     := place route eco
+CI_PLACED   := check-early check-floorplan
+CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
+  equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks $(addprefix case-,$(CLOCK_CASES)) check-clock-slew \
+  $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
+  own-check-cases
+CI_STEPS     = $(CI_FLOW) check-function $(CI_PLACED) $(CI_ROUTED)
+
+# Threads of each step, and the step that it waits for. The sign-off command runs four jobs
+# in check-function and three at a time in check-early.
+CI_ONE_THREAD = check-floorplan check-mix $(addprefix case-,$(filter mix_%,$(CHECK_CASES))) check-route \
+  check-route-cases own-check-cases
+ci_threads = $(strip \
+  $(if $(filter $(CI_FLOW) equiv-final $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
+  $(if $(filter check-function,$(1)),4, \
+  $(if $(filter check-early,$(1)),3, \
+  $(if $(filter $(CI_ONE_THREAD),$(1)),1,$(CHECK_THREADS))))))
+ci_after = $(strip $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter eco,$(1)),route, \
+  $(if $(filter $(CI_ROUTED),$(1)),eco))))
+
 # Run every landing check, and count them
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(CI_DIR)
+	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS)" bash -c "$$CI_SCHEDULE" ci \
+	  $(foreach step,$(CI_STEPS),$(step):$(call ci_threads,$(step)):$(call ci_after,$(step)))
+
+define ci_schedule
+set -u
+declare -A threads after state started own running
+for entry in $OWN_CHECKS; do own[${entry#*:}]=${entry%%:*}; done
+steps=()
+for entry in "$@"; do
+  IFS=: read -r step count wait <<< "$entry"
+  steps+=("$step"); threads[$step]=$count; after[$step]=$wait; state[$step]=waiting
+  rm -f "$CI_DIR/$step.log" "$CI_DIR/$step.time"
+done
+busy=0; peak=0; begin=$(date +%s)
+trap 'kill "${!running[@]}" 2> /dev/null; exit 130' INT TERM
+
+# Start a step in the background, an own check under its key in the open items
+launch() {
+  local step=$1 command=("$MAKE" --no-print-directory "$1")
+  if [ -n "${own[$step]:-}" ]; then command=(scripts/own_check.sh "${own[$step]}" "${command[@]}"); fi
+  if [ -x /usr/bin/time ]; then command=(/usr/bin/time -f %M -o "$CI_DIR/$step.time" "${command[@]}"); fi
+  "${command[@]}" > "$CI_DIR/$step.log" 2>&1 < /dev/null &
+  running[$!]=$step; started[$step]=$(date +%s); state[$step]=running
+  busy=$((busy + ${threads[$step]})); peak=$((busy > peak ? busy : peak))
+  echo "ci: $step started on ${threads[$step]} threads, $busy of $CI_THREADS in use, log $CI_DIR/$step.log"
+}
+
+# Print a step's verdict, its time and its largest process
+finish() {
+  local step=$1 status=$2 seconds=$(( $(date +%s) - ${started[$1]} )) memory=""
+  busy=$((busy - ${threads[$step]}))
+  if [ -s "$CI_DIR/$step.time" ]; then
+    memory="largest process $(tail -n 1 "$CI_DIR/$step.time" | awk '{ printf "%.2f", $1 / 1048576 }') GB"
+  fi
+  if [ "$status" -eq 0 ]; then
+    state[$step]=passed; verdict=PASS
+  else
+    state[$step]=failed; verdict=FAIL
+    tail -n 15 "$CI_DIR/$step.log" | sed "s/^/  $step | /"
+  fi
+  echo "$step $verdict $seconds $memory" >> "$CI_DIR/summary.new"
+  echo "ci: $step: $verdict in $seconds s${memory:+, $memory}"
+}
+
+rm -f "$CI_DIR/summary.new"
+while :; do
+  for step in "${steps[@]}"; do
+    [ "${state[$step]}" = waiting ] || continue
+    wait_for=${after[$step]}
+    if [ -n "$wait_for" ]; then
+      case ${state[$wait_for]} in
+        passed) ;;
+        failed|skipped)
+          state[$step]=skipped
+          echo "$step FAIL 0 not run because $wait_for failed" >> "$CI_DIR/summary.new"
+          echo "ci: $step: FAIL, not run because $wait_for failed"
+          continue ;;
+        *) continue ;;
+      esac
+    fi
+    if [ $busy -gt 0 ] && [ $((busy + ${threads[$step]})) -gt "$CI_THREADS" ]; then continue; fi
+    launch "$step"
+  done
+  [ ${#running[@]} -gt 0 ] || break
+  status=0
+  wait -n -p done_pid || status=$?
+  step=${running[$done_pid]}
+  unset "running[$done_pid]"
+  finish "$step" "$status"
+done
+
+# Summarize in the order of the list
+echo ""
+echo "Landing checks, $CI_THREADS threads at most, $peak at the peak"
+printf '%-40s %-7s %8s  %s\n' step verdict seconds note
+passed=0; failed=0
+for step in "${steps[@]}"; do
+  read -r _ verdict seconds note <<< "$(grep -m1 "^$step " "$CI_DIR/summary.new")"
+  printf '%-40s %-7s %8s  %s\n' "$step" "$verdict" "$seconds" "$note"
+  if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+done
+echo "total $(( $(date +%s) - begin )) s"
+mv "$CI_DIR/summary.new" "$CI_DIR/summary.txt"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
+endef
+export CI_SCHEDULE := $(value ci_schedule)
 
 # Check the lock, the design, the bench, its coverage and its mutants
 check-function:

@@ -221,15 +221,17 @@ check-power: $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/f
 	$(call check_power,$(POWER_DIR))
 
 # Run the check with each case's edit of the idle activity (power_idle_*) or the full-load
-# activity (power_full_*), which must fail for the reason that the case names
+# activity (power_full_*), which must fail for the reason that the case names. A case's
+# Options line can shorten its runs with options that the check itself never takes.
 check-power-cases: $(addprefix case-,$(POWER_CASES))
 
 $(addprefix case-,$(POWER_CASES)): case-%: tests/cases/%.sed $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.spef
 	@set -o pipefail; mkdir -p $(POWER_DIR)/cases; \
 	reason="$$(sed -n 's/^# Expect: //p' $<)"; \
+	options="$$(sed -n 's/^# Options: //p' $<)"; \
 	case $* in power_full_*) edit=--full-edit ;; *) edit=--idle-edit ;; esac; \
-	echo "case $*: expecting '$$reason'"; \
-	if $(call check_power,$(POWER_DIR)/cases/$*,$$edit $<) 2>&1 \
+	echo "case $*: expecting '$$reason'$${options:+, with $$options}"; \
+	if $(call check_power,$(POWER_DIR)/cases/$*,$$edit $< $$options) 2>&1 \
 	  | tee $(POWER_DIR)/cases/$*.log | sed 's/^/  /'; then \
 	  echo "case $*: FAIL, the check passed a bad activity file"; exit 1; \
 	fi; \

@@ -3,8 +3,10 @@
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 import time
 
 import liberty_models
@@ -73,8 +75,45 @@ def write_models(netlist, work, liberty, lefs, macro_models):
     return models, cells
 
 
-def simulate(template, files, top, work, arguments, timeout):
-    """Run the simulator command that the make include gives, with its output in sim.log."""
+def run_until(command, out, until, timeout):
+    """Run the command until it prints a line that starts with until, then end it. Returns its exit
+    status, None where it was ended at that line, or raises TimeoutError."""
+    process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               errors="replace", start_new_session=True)
+    expired = threading.Event()
+
+    def end(how):
+        try:
+            os.killpg(process.pid, how)
+        except ProcessLookupError:
+            pass
+
+    def expire():
+        expired.set()
+        end(signal.SIGKILL)
+
+    timer = threading.Timer(timeout, expire)
+    timer.start()
+    stopped = False
+    try:
+        for line in process.stdout:
+            out.write(line)
+            if line.startswith(until):
+                stopped = True
+                end(signal.SIGTERM)
+                break
+    finally:
+        timer.cancel()
+        process.stdout.close()
+        status = process.wait()
+    if expired.is_set():
+        raise TimeoutError
+    return None if stopped else status
+
+
+def simulate(template, files, top, work, arguments, timeout, until=None):
+    """Run the simulator command that the make include gives, with its output in sim.log. With until,
+    the run ends at the first line that starts with it, and its status is None."""
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as out:
         out.write("\n".join(os.path.abspath(f) for f in files) + "\n")
@@ -83,12 +122,16 @@ def simulate(template, files, top, work, arguments, timeout):
     print(f"  {command}", flush=True)
     try:
         with open(log, "w") as out:
-            result = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
+            if until:
+                status = run_until(command, out, until, timeout)
+            else:
+                status = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT,
+                                        timeout=timeout).returncode
+    except (subprocess.TimeoutExpired, TimeoutError):
         raise CheckError(f"the simulation ran past {timeout} s (see {log})")
     with open(log, errors="replace") as source:
         lines = source.read().splitlines()
-    return result.returncode, lines, log
+    return status, lines, log
 
 
 def tail(lines, count=15):

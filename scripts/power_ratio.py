@@ -170,7 +170,8 @@ def record_activity(options, template, files, folder, plusargs, printed, marker,
     status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, folder, plusargs + [recording],
                                              options.timeout)
     again = bench_lines(lines)
-    if not again or again != printed[:len(again)] or marker not in again:
+    common = min(len(again), len(printed))
+    if not again or again[:common] != printed[:common] or marker not in again:
         layout_sim.tail(lines)
         raise CheckError(f"the {label} run took another course when its activity was recorded (see {log})")
 
@@ -184,12 +185,41 @@ def record_activity(options, template, files, folder, plusargs, printed, marker,
     return activity, duration_ps
 
 
+def run_setup(options, name, test):
+    """Folder, plusargs and simulator command of one run."""
+    plusargs = [f"+test={test}", f"+period_ns={options.period}", *PRIME]
+    template = options.simulate.replace("{threads}", str(options.threads)).replace("{seed}", str(options.seed))
+    return os.path.join(options.work, name), plusargs, template
+
+
+def simulate_short(options, name, test, files):
+    """Run the test until its window opens, then again with activity over the window's first cycles."""
+    folder, plusargs, template = run_setup(options, name, test)
+    opening = os.path.join(folder, "opening")
+    os.makedirs(opening, exist_ok=True)
+    status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, opening, plusargs, options.timeout,
+                                             until=f"FIGURE {test}_start_ns ")
+    printed = bench_lines(lines)
+    errors = [line for line in printed if line.startswith("ERROR")]
+    if status is not None or errors:
+        layout_sim.tail(lines)
+        raise CheckError(f"the {test} run ended before its window opened (exit {status}, see {log})")
+    start_ns = figure(printed, f"{test}_start_ns")
+    for line in printed:
+        if line.startswith("FIGURE") or "prime:" in line:
+            print(f"  {line}")
+    start_ps = int(round(start_ns * 1000))
+    stop_ps = start_ps + options.short * int(round(options.period * 1000))
+    marker = f"FIGURE {test}_start_ns {start_ns:.0f}"
+    activity, duration_ps = record_activity(options, template, files, os.path.join(folder, "window"), plusargs,
+                                            printed, marker, name, start_ps, stop_ps)
+    return activity, start_ps, duration_ps
+
+
 def simulate_window(options, name, test, files, instances, registers):
     """Run the test whole for its window and verdict, then from time zero to the window's end to see when
     every register is known, then again with activity over the window from that time on."""
-    folder = os.path.join(options.work, name)
-    plusargs = [f"+test={test}", f"+period_ns={options.period}", *PRIME]
-    template = options.simulate.replace("{threads}", str(options.threads)).replace("{seed}", str(options.seed))
+    folder, plusargs, template = run_setup(options, name, test)
 
     # Run the test whole
     whole = os.path.join(folder, "whole")
@@ -346,6 +376,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--idle-edit", help="sed script applied to the idle activity")
     parser.add_argument("--full-edit", help="sed script applied to the full-load activity")
+    parser.add_argument("--short", type=int, metavar="CYCLES",
+                        help="bad cases only: stop the first run as the window opens, skip the run that finds when "
+                             "every register is known, and record only the window's first CYCLES cycles")
+    parser.add_argument("--only", choices=[name for name, _ in RUNS], help="bad cases only: this run alone")
     options = parser.parse_args()
     clock = layout_sim.Stopwatch("check-power")
 
@@ -366,12 +400,20 @@ def main():
         windows = {}
         edits = {"idle": options.idle_edit, "full": options.full_edit}
         for name, test in RUNS:
-            activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps = \
-                simulate_window(options, name, test, files, instances, registers)
-            clock.lap(f"{name}: ran test={test} three times, every one of {len(registers)} registers known "
-                      f"{known_ps / 1000:.1f} ns into the run (last {last}), the bench's window opens at "
-                      f"{bench_start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
-                      f"{start_ps / 1000:.1f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
+            if options.only and name != options.only:
+                continue
+            if options.short:
+                activity, start_ps, duration_ps = simulate_short(options, name, test, files)
+                clock.lap(f"{name}: ran test={test} twice, short for a bad case, the first run until its window "
+                          f"opened at {start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
+                          f"there ({duration_ps / 1000 / options.period:.0f} cycles)")
+            else:
+                activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps = \
+                    simulate_window(options, name, test, files, instances, registers)
+                clock.lap(f"{name}: ran test={test} three times, every one of {len(registers)} registers known "
+                          f"{known_ps / 1000:.1f} ns into the run (last {last}), the bench's window opens at "
+                          f"{bench_start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
+                          f"{start_ps / 1000:.1f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
             if edits[name]:
                 activity = edit_activity(activity, edits[name])
                 clock.lap(f"{name}: edited the activity with {edits[name]}")
@@ -412,12 +454,20 @@ def main():
         return 1
 
     # Judge the ratio
+    if options.only:
+        print(f"check-power: FAIL, the {options.only} run alone gives no ratio ({clock.total():.0f} s)")
+        return 1
     idle, full = results["idle"], results["full"]
     percent = 100.0 * idle / full
     summary = (f"idle {idle * 1e3:.3f} mW is {percent:.2f}% of full load {full * 1e3:.3f} mW, "
                f"standard cells at {options.corner}, windows of {windows['idle']} and {windows['full']}")
     if percent > LIMIT_PERCENT:
         print(f"check-power: FAIL, {summary}, over the {LIMIT_PERCENT:.0f}% limit ({clock.total():.0f} s)")
+        return 1
+
+    # Never pass on short runs, which are for bad cases
+    if options.short:
+        print(f"check-power: FAIL, {summary}, within the limit, but short runs can't pass ({clock.total():.0f} s)")
         return 1
     print(f"check-power: PASS, {summary}, limit {LIMIT_PERCENT:.0f}% ({clock.total():.0f} s)")
     return 0
