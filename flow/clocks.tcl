@@ -158,6 +158,34 @@ proc region_means {sinks scene {sample 60}} {
   return $means
 }
 
+# Registers that capture a flit input pin, reached from the pin through buffers and
+# inverters only
+proc port_registers {} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^ing_(valid|sof|data|egress|class)} [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [regexp {DFF|^SDF} $master]} {
+          dict set registers [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Mark every buffer and net of the clock network dont_touch, from the register clock
 # pins up to the clock pins, so that repairs neither resize the tree nor buffer its long
 # wires

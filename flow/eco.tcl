@@ -86,7 +86,21 @@ report_corners $::env(REPORTS_DIR)/eco_balance_timing.rpt
 set masters [lock_placement]
 global_route -start_incremental
 hold_clock_tree
+
+# Keep ECO_PORT_HOLD_MARGIN more hold in hand at the flit input registers, by a larger hold
+# uncertainty on their clock pins while hold is repaired. Sign-off's parasitics read the
+# input pin paths about 2 ps slower at FF than the flow's own extraction.
+set port_clock_pins [lmap name [dict keys [port_registers]] {get_pins [string map {\\ ""} $name]/CLK}]
+foreach mode {shift func} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(ECO_PORT_HOLD_MARGIN)}] $port_clock_pins
+}
+puts "Hold repair: [llength $port_clock_pins] flit input registers keep $::env(ECO_PORT_HOLD_MARGIN) ps more"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach mode {shift func} {
+  set_mode $mode
+  unset_clock_uncertainty -hold $port_clock_pins
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
 # Repair slew and load on the extracted wires, the scan enable tree included, then read

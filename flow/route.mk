@@ -27,6 +27,9 @@ export CTS_HAUL_REPEAT := 120
 export CLOCK_SLEW_LIMIT := 40
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
+export ECO_PORT_HOLD_MARGIN := 3
+# The constraints' hold uncertainty, which the ECO raises by the port margin at the flit inputs
+export HOLD_UNCERTAINTY := 10
 export ECO_SETUP_MARGIN := 5
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 export REPAIR_MAX_SLEW := 300

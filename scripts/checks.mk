@@ -124,14 +124,15 @@ SLEW_LIBS_TT   = $(CLOCK_LIBS_typical)
 SLEW_LIBS_FF   = $(CLOCK_LIBS_fast)
 SLEW_SDC_func  = $(SDC_FILE)
 SLEW_SDC_shift = $(SHIFT_SDC_FILE)
+SLEW_MARGIN   := 5
 
 # Measure corner $(1) in mode $(2) into folder $(3), with constraints $(4) and the Tcl edit
 # $(5) applied first. A session that ends without its result line counts as a failure.
 slew_session = start=$$(date +%s); status=0; \
   SLEW_CORNER=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(SLEW_LIBS_$(1))" SLEW_SDC=$(4) SLEW_ODB=$(SLEW_ODB) \
-    SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(3)/slew_$(1)_$(2).rpt SLEW_EDIT=$(5) \
+    SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(3)/slew_$(1)_$(2).rpt SLEW_EDIT=$(5) SLEW_MARGIN=$(SLEW_MARGIN) \
     $(call layout_script,$(CHECK_THREADS),scripts/clock_slew.tcl) > $(3)/slew_$(1)_$(2).log 2>&1 || status=$$?; \
-  grep -E '^clock slew: (walking|limit|[0-9]+ pins read|FAIL|PASS)' $(3)/slew_$(1)_$(2).log | sed 's/^/  /' || true; \
+  grep -E '^clock slew: (walking|limit|target|[0-9]+ pins read|FAIL|PASS)' $(3)/slew_$(1)_$(2).log | sed 's/^/  /' || true; \
   result="$$(grep '^clock slew result:' $(3)/slew_$(1)_$(2).log || true)"; \
   if [ -n "$$result" ] && [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
   if [ -z "$$result" ]; then \
@@ -145,15 +146,17 @@ slew_session = start=$$(date +%s); status=0; \
 check_clock_slew = mkdir -p $(1) && rm -f $(1)/slew_*.rpt $(1)/summary.rpt $(1)/summary.new && failed=0 && \
   $(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),{ $(call slew_session,$(corner),$(mode),$(1),$(SLEW_SDC_$(mode)),); } && )) \
   { echo "Clock tree slew, $(SLEW_ODB)"; echo ""; \
-    printf '%-6s %-6s %6s %6s %6s %6s %5s %9s  %-7s %s\n' corner mode limit pins worst sinks over unreached verdict \
+    printf '%-6s %-6s %6s %6s %6s %6s %6s %5s %7s %9s  %-7s %s\n' corner mode limit target pins worst sinks over "> target" unreached verdict \
       "worst pin"; \
     awk '/ended without a result/ { printf "%-6s %-6s %s\n", $$5, $$7, substr($$0, index($$0, "ended")); next } \
       { for (i = 3; i < NF; i++) field[$$i] = $$(i + 1); \
-        printf "%-6s %-6s %6s %6s %6s %6s %5s %9s  %-7s %s\n", field["corner"], field["mode"], field["limit"], \
-          field["pins"], field["worst"], field["sink_worst"], field["over"], field["unreached"], field["verdict"], \
-          field["worst_pin"] }' \
+        printf "%-6s %-6s %6s %6s %6s %6s %6s %5s %7s %9s  %-7s %s\n", field["corner"], field["mode"], field["limit"], \
+          field["target"], field["pins"], field["worst"], field["sink_worst"], field["over"], field["over_target"], \
+          field["unreached"], field["verdict"], field["worst_pin"] }' \
       $(1)/summary.new; \
     echo ""; echo "Slews in ps. Worst is over every pin of the tree, sinks over the register and macro clock pins."; \
+    echo "Over counts the pins above the limit, on which the verdict rests. Target is the limit less the tree's"; \
+    echo "design margin, and > target counts the pins above it."; \
     echo "$$failed of $(words $(foreach corner,$(SLEW_CORNERS),$(SLEW_MODES))) runs failed"; } > $(1)/summary.rpt && \
   rm -f $(1)/summary.new && cat $(1)/summary.rpt && test $$failed -eq 0
 

@@ -8,7 +8,7 @@ proc fail {reason} {
 }
 
 # Check the inputs
-foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS SLEW_CORNER SLEW_MODE SLEW_LIBS SLEW_SDC SLEW_ODB SLEW_SPEF SLEW_REPORT} {
+foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS SLEW_CORNER SLEW_MODE SLEW_LIBS SLEW_SDC SLEW_ODB SLEW_SPEF SLEW_REPORT SLEW_MARGIN} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -47,6 +47,15 @@ if {[llength $values] != 1 || ![string is double -strict [lindex $values 0]] || 
 }
 set limit [expr {double([lindex $values 0])}]
 puts "clock slew: limit $limit ps, line $limit_line of $sdc_path"
+
+# Count the pins above the limit less the tree's design margin, which the report gives
+# beside the verdict on the limit
+if {![string is double -strict $::env(SLEW_MARGIN)] || $::env(SLEW_MARGIN) < 0 || $::env(SLEW_MARGIN) >= $limit} {
+  fail "no usable margin in SLEW_MARGIN: $::env(SLEW_MARGIN)"
+}
+set margin [expr {double($::env(SLEW_MARGIN))}]
+set target [expr {$limit - $margin}]
+puts [format "clock slew: target %.1f ps, the limit less a margin of %.1f ps" $target $margin]
 
 # Load the design with the corner's views
 read_lef $::env(TECH_LEF)
@@ -251,6 +260,12 @@ foreach entry $slews {
     lappend over $entry
   }
 }
+set over_target {}
+foreach entry $slews {
+  if {[lindex $entry 0] > $target} {
+    lappend over_target $entry
+  }
+}
 lassign [lindex $slews 0] worst worst_pin
 set sink_worst 0.0
 set sink_worst_pin none
@@ -279,7 +294,9 @@ puts $report "pins read    [llength $slews] ([dict size $ports] ports, $inputs i
 puts $report "clock pins   [dict size $reached] reached of [dict size $expected] ([dict get $counts register] registers, [dict get $counts macro] macros, [dict get $counts gate] gates)"
 puts $report [format "worst        %.1f ps at %s" $worst $worst_pin]
 puts $report [format "worst sink   %.1f ps at %s (register and macro clock pins)" $sink_worst $sink_worst_pin]
+puts $report [format "target       %.1f ps (margin %.1f ps)" $target $margin]
 puts $report "over limit   [llength $over]"
+puts $report "over target  [llength $over_target]"
 puts $report "unreached    [llength $unreached]"
 puts $report ""
 puts $report "Worst pins (ps)"
@@ -290,6 +307,12 @@ foreach entry [lrange $slews 0 9] {
 puts $report ""
 puts $report "Pins over the limit (ps): [llength $over]"
 foreach entry $over {
+  lassign $entry slew name master
+  puts $report [format "  %7.1f  %-24s %s" $slew $master $name]
+}
+puts $report ""
+puts $report "Pins over the target (ps): [llength $over_target]"
+foreach entry $over_target {
   lassign $entry slew name master
   puts $report [format "  %7.1f  %-24s %s" $slew $master $name]
 }
@@ -337,9 +360,9 @@ foreach name [lrange $unreached 0 199] {
 if {[llength $over] > 200 || [llength $unreached] > 200} {
   puts "clock slew: the full lists are in $report_path"
 }
-puts [format "clock slew result: corner %s mode %s limit %.1f pins %d worst %.1f sink_worst %.1f over %d unreached %d seconds %.0f worst_pin %s" \
-  $corner $mode $limit [llength $slews] $worst $sink_worst [llength $over] [llength $unreached] $seconds $worst_pin]
+puts [format "clock slew result: corner %s mode %s limit %.1f target %.1f pins %d worst %.1f sink_worst %.1f over %d over_target %d unreached %d seconds %.0f worst_pin %s" \
+  $corner $mode $limit $target [llength $slews] $worst $sink_worst [llength $over] [llength $over_target] [llength $unreached] $seconds $worst_pin]
 if {$verdict eq "FAIL"} {
   fail [join $reasons {; }]
 }
-puts "clock slew: PASS, [llength $slews] pins within [format %.1f $limit] ps"
+puts "clock slew: PASS, [llength $slews] pins within [format %.1f $limit] ps, [llength $over_target] over the [format %.1f $target] ps target"
