@@ -807,6 +807,26 @@ insertion delay and skew per region at the slow, fast and typical corners.
 Its figures are nominal arrivals, the mean of the early and late arrival under
 the 5% derates.
 
+The flit inputs keep their budget from the mean register arrival with a
+minimum input delay of 0, so the input ports carry more hold buffers than any
+other class (5,626 of 9,765 in release 1.1). The capture at a port register
+takes its late clock arrival and the budget the reference register's early
+one, and the timer gives an input delay no common-path credit, so the 5%
+derates alone put about 20 ps between the two at FF. A port register's branch
+also arrives about 12 ps after the mean at FF, because its long haul scales
+less between corners than the delay buffers that balance the nearer branches
+at SS. Port registers on leaf and middle buffers of their own, clocked 20 ps
+ahead of the mean, cut the input-port buffers by a fifth but needed more on
+the paths to the next registers and raised the insertion delay, and a balance
+at FF cost 9 ps of setup at SS (run 020), so the tree keeps the plan above.
+
+Hold repair in the ECO stage aims at 5 ps at every endpoint, which covers the
+difference between the flow's extraction and sign-off's at most endpoints.
+On the input pin paths sign-off read 1.7 ps less than the flow (run 018), so
+hold repair keeps 3 ps more at the 1,072 flit input registers. It raises the
+hold uncertainty on their clock pins from 10 ps to 13 ps while it repairs hold,
+and sets it back before setup repair.
+
 Every pin of the clock tree, from the clock pins through the test multiplexers,
 the regional gates and the buffers to the register and SRAM clock pins, must
 see an edge of at most 60 ps in both modes and at every corner. Sign-off holds
@@ -822,6 +842,18 @@ comes from the sign-off bar and not from the cells. The constraints of both
 modes set it with ``set_max_transition -clock_path``, and the project's clock
 slew check (``make check-clock-slew``) reads it there and measures every pin of
 the tree on the extracted layout at SS, TT and FF.
+
+The tree should keep 5 ps below the limit at every corner, so that a later ECO
+that reroutes a clock net around a new cell cannot break it. On the slowest tap
+net of release 1.0 the routed edge rose 26 ps over the 95 um from the tap to
+its farthest middle buffer, about 0.27 ps a micron, so 5 ps is what about
+20 um of detour adds there. The routed edges come out about 20 ps above the
+placement estimate that the tree sizing reads (run 015), so the sizing bar
+would be 35 ps. The slew check gives the pins above 55 ps beside its verdict
+on the limit. The tree of release 1.1 does not yet keep this margin: it reads
+59.7 ps at SS, 55.5 ps at TT and 54.6 ps at FF, with two pins above 55 ps at
+SS. A lower sizing bar, wide rules on the tap nets, repeaters on far loads and
+split taps each made the edges or the insertion delay worse (run 020).
 
 
 Power grid
