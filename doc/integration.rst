@@ -7,9 +7,9 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
 specified in Raisin-VOQ Interface. The figures below come from the final
-layout of commit ``520ac63`` (runs 015 and 016), which the release run 018
-rebuilt to the byte from a fresh clone and signed off again, and from the views
-that ``make views`` wrote in that run.
+layout of release 1.1 (commit ``e89f175``), which the release run 021 built
+from a fresh clone and signed off, and from the views that ``make views`` wrote
+in that run.
 
 
 Outline and pins
@@ -86,8 +86,8 @@ lie wholly inside the block.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
-latency below, at each corner. The clock report of the release run 018
-(``runs/018-clock-report.txt``) gives these arrivals, as the mean of early and
+latency below, at each corner. The clock report of the release run 021
+(``runs/021-clock-report.txt``) gives these arrivals, as the mean of early and
 late arrival under the 5% derates.
 
 .. list-table::
@@ -172,7 +172,7 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
        251.69 um
 
-Connect your grid to every strap. The release sign-off (run 018) fed each supply at
+Connect your grid to every strap. The release sign-off (run 021) fed each supply at
 its M9 straps, at the TT corner, and found a static IR drop of 1.484% on VDD
 and 1.466% on VSS, so the block uses 49% of the specification's 3% per rail. Drops in a
 hierarchy add, so the drop of your grid down to the straps must fit in what
@@ -248,8 +248,8 @@ every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
 Specification, section Gate enable budget), so their input budget cannot be
 traded. On the final layout the flow's timing gives these
-paths +43.2 ps or more, and the worst setup path of the release sign-off (run 018),
-+32.6 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
+paths +43.2 ps or more, and the worst setup path of the release sign-off (run 021),
++33.4 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
 is driven by a register.
 
 
@@ -260,7 +260,7 @@ The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
 ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
 data that it shifts where it passes an odd number of inversions. The SRAM
 macros are not in the chains. The table comes from the scan shift check
-(``make check-scan``) in the release run 018, which shifted a pattern through
+(``make check-scan``) in the release run 021, which shifted a pattern through
 every chain of the final layout without a wrong bit.
 
 .. list-table::
@@ -403,7 +403,7 @@ a view edited by a case in ``tests/cases``. On the final layout (commit
      - timer (``read_spef``)
      - every driver with a load annotated. In functional mode the worst setup
        is +25.4 ps at SS, +146.8 ps at TT and +200.2 ps at FF, and the worst
-       hold +27.0 ps at SS, +17.2 ps at TT and +7.6 ps at FF.
+       hold +27.0 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
    * - SDC
      - timer (``read_sdc``), at SS
      - every RTL port named in both modes. The shift mode's worst setup is

@@ -835,7 +835,7 @@ to the same figure at the slow corner, where its edges are slowest, so that it
 meets the typical bar with room. On the layout of run 013 the register
 clock pins read at most 50.5 ps at TT and 64.1 ps at SS in the flow, about 1.27
 times as much, so a tree that meets 60 ps at SS reaches about 47 ps at TT. The
-final layout reads 31.4 ps at TT in sign-off (run 016). The kit's
+final layout reads 31.4 ps at TT in sign-off (run 021). The kit's
 flops accept clock edges up to 320 ps, and at SS their clock-to-output delay
 grows by only about 6 ps between 40 ps and 80 ps of clock slew, so the limit
 comes from the sign-off bar and not from the cells. The constraints of both
@@ -1010,8 +1010,8 @@ Each ingress manager comes to 2,434 registers and about 9,700 cells with its
 two macros, so the eight of them hold 73% of the cells. The planned size is
 therefore corrected to about 106,000 synthesized cells, the 16 macros among
 them (105,606 at ``OQ_DEPTH`` 2). The flow swaps every register for a scan flop and
-adds clock trees and buffers, and the final layout holds 127,957
-cells (run 018).
+adds clock trees and buffers, and the final layout holds 128,050
+cells (run 021).
 
 
 Verification

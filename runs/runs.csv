@@ -26,3 +26,5 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 018,2026-12-24,release 1.0: 8cbd721 from a fresh clone with whole sign-off under --release (pass; sign-off setup +32.6 ps hold +4.0 ps),signoff,25.4,0,5.7,,0,19342,127957,69.6
 019,2026-12-24,CI on a clean clone of f624408 (9 of 9 steps in 3518 s),eco,25.4,0,5.7,,0,19342,127957,69.6
 020,2026-12-25,tree trials A to L from the placement of 8cbd721; trial H (release tree with the port hold margin) kept,eco,25.4,0,8.4,,0,19350,128050,69.6
+021,2026-12-25,release 1.1: e89f175 from a fresh clone with whole sign-off under --release (pass; sign-off setup +33.4 ps hold +6.8 ps),signoff,25.4,0,8.4,,0,19350,128050,69.6
+022,2026-12-25,CI on a clean clone of e89f175 (35 of 35 steps in 897 s),eco,25.4,0,8.4,,0,19350,128050,69.6
