@@ -131,7 +131,14 @@ another register, 3.5 ps earlier. It binds at no corner.
 The two mutants that survived are those that the README names: the inverted
 upper-half write of the read buffer's entry 0, and ``start_accept`` held at 0.
 The record check held the run's figures to those of ``runs/signoff.csv`` and
-all lay within its bounds. The lock check had nothing to compare in the
+all lay within its bounds. A release run compares the record and cannot write
+it, so ``runs/signoff.csv`` was renewed afterwards by a run of its own on the
+main checkout's build of the same layout (``signoff run --only
+slack,placement,power --record``, 20 min 31 s, all three passing). It wrote
+the release run's figures: cell area 19,349.9 um2, setup +0.033429 ns, hold
++0.006849 ns and 203.31 mW. The wire length (1,428,380 um in the release run)
+keeps release 1.0's 1,428,150 um, 0.02% less, because the routing check was
+not run again. The lock check had nothing to compare in the
 fresh clone, because the locked limits' source folder is not beside it. It
 was run alone on the main checkout at the release commit's locked files
 (``signoff run --only lock``) and passed.

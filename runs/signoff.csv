@@ -5,16 +5,16 @@ raisin_voq,bench_idle_start_ns,110
 raisin_voq,bench_latency_cycles,12
 raisin_voq,bench_workload_end_ns,1811
 raisin_voq,bench_workload_start_ns,192
-raisin_voq,cell_area_um2,19342
+raisin_voq,cell_area_um2,19349.9
 raisin_voq,core_area_um2,60097.8
 raisin_voq,die_area_um2,62234.8
 raisin_voq,excepted_endpoints,8
 raisin_voq,exceptions,8
-raisin_voq,hold_slack_ns,0.004
+raisin_voq,hold_slack_ns,0.006849
 raisin_voq,max_delays_ns,0.4
 raisin_voq,period_ns,0.909
-raisin_voq,power_mw,203.267
-raisin_voq,setup_slack_ns,0.032613
+raisin_voq,power_mw,203.31
+raisin_voq,setup_slack_ns,0.033429
 raisin_voq,synth_cells,105590
 raisin_voq,timed_endpoints,110148
 raisin_voq,wire_length_um,1.42815e+06
