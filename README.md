@@ -181,5 +181,6 @@ takes about 80 minutes with 4 jobs and needs about 36 GB.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the figures of the last whole sign-off run.
+  `runs/signoff.csv`, the sign-off record, which holds the figures of release
+  1.1.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
