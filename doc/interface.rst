@@ -344,8 +344,8 @@ The registers are 32 bits wide in a 4 KB map, addressed by ``awaddr[11:2]`` and
    * - 0x000
      - ``ID``
      - RO
-     - 0x52560001
-     - constant
+     - see text
+     - constant, 0x52560001 in revision 1 and 0x52560002 in revision 2
    * - 0x004
      - ``PORT_ENABLE``
      - RW
@@ -366,19 +366,20 @@ The registers are 32 bits wide in a 4 KB map, addressed by ``awaddr[11:2]`` and
        ``wdata[5:0]``. Any other write leaves it unchanged.
    * - 0x040 + 4i
      - ``RX_COUNT[i]``
-     - RO
+     - RO, WC
      - 0
-     - flits stored from ingress i, counted at beat 15
+     - flits stored from ingress i, counted at beat 15. WC in revision 2.
    * - 0x060 + 4j
      - ``TX_COUNT[j]``
-     - RO
+     - RO, WC
      - 0
-     - flits sent on egress j, counted at beat 15 on the pins
+     - flits sent on egress j, counted at beat 15 on the pins. WC in
+       revision 2.
    * - 0x080 + 4j
      - ``DISCARD_COUNT[j]``
-     - RO
+     - RO, WC
      - 0
-     - flits for egress j discarded
+     - flits for egress j discarded. WC in revision 2.
    * - other
      -
      - RO
@@ -394,6 +395,114 @@ the egress pins. A flit dropped for want of a slot is not counted. An event is
 seen by any read whose AR handshake completes at least 8 core cycles after
 it. A read closer to it returns the old or the new value, never a mix. Several
 events for one counter in one cfg cycle are all counted.
+
+Revision 2
+----------
+
+Revision 2 differs from revision 1 in two ways. ``ID`` reads 0x52560002, so that
+software can tell the two apart, and a write to a counter clears it (access WC,
+write to clear, in the table). In revision 1 the counters are read-only like
+``ID``, and a write to them is ignored. The count edges and read timing given
+below hold in both revisions. They are stated here because the clear needs
+them, and they make a read of ``RX_COUNT`` or ``TX_COUNT`` exact.
+
+A write clears a counter when ``awaddr[11:2]`` selects ``RX_COUNT[i]``,
+``TX_COUNT[j]`` or ``DISCARD_COUNT[j]``. ``wdata`` is ignored, and so is
+``wstrb``: a write with no strobe set clears the counter too. The response is
+OKAY, with the timing of any other write. Writes to ``ID``, ``PORT_STATUS`` and
+unmapped offsets are still ignored, and a write clears only the one counter
+that it addresses. A read never clears a counter.
+
+The clear takes effect at the cfg_clk edge at which the write takes effect,
+edge a+1 in section AXI4-Lite handshakes. In the rules below this clear edge
+is core_clk edge C. Each counter event is added to its counter at one cfg_clk
+edge, its count edge. After the clear the counter holds exactly the events
+whose count edge is C or later, and the events counted at earlier edges are
+removed. No event is lost or counted twice, and the counter counts on from
+the clear and wraps from 0xFFFFFFFF to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Counter
+     - Count edge of an event in core cycle t
+     - Outcome of a clear at core edge C
+   * - ``RX_COUNT[i]``
+     - the first cfg_clk edge at or after core edge t+3, where t is the cycle
+       of beat 15 on the ingress pins
+     - a flit whose beat 15 is in core cycle C-4 or later is counted after the
+       clear. One in cycle C-5 or earlier is removed.
+   * - ``TX_COUNT[j]``
+     - the first cfg_clk edge at or after core edge t+1, where t is the cycle
+       of beat 15 on the egress pins
+     - a flit whose beat 15 is in core cycle C-2 or later is counted after the
+       clear. One in cycle C-3 or earlier is removed.
+   * - ``DISCARD_COUNT[j]``
+     - the first cfg_clk edge at or after core edge d+4, where d is the core
+       cycle in which the block discards the flit. That cycle is not seen at
+       the pins.
+     - each discard is either removed or counted after the clear. The
+       discards for egress j that share a count edge, up to one from each
+       ingress port, all fall on the same side of the clear.
+
+A discard is a flit for a disabled egress that is removed from its VOQ, as
+section Discards describes. Its count edge is at most 5 core cycles after the
+discard, so at most 133 core cycles after the later of its beat 15 on the
+ingress pins and the core seeing the egress bit clear. A flit dropped for want
+of a slot, and a flit cleared by a core reset, are not discards, and no
+counter counts them.
+
+A read whose AR handshake completes at core edge E returns the counter as it
+stood after cfg_clk edge E-2, the edge before its own. It returns the whole
+counter of one cfg cycle, never a mix, and for ``RX_COUNT`` and ``TX_COUNT``
+it holds exactly the events whose count edge is E-2 or earlier. The window of
+8 core cycles in section Registers is an upper bound on this delay, and it
+still applies to ``DISCARD_COUNT``.
+
+* A read whose AR handshake completes at the clear edge returns the value
+  before the clear. That value is exactly what the clear removes.
+* A read whose AR handshake completes at any later edge returns the count
+  after the clear and never the old value. It holds the events counted from
+  edge C up to edge E-2. A read at core edge C+2, the next cfg_clk edge,
+  returns the events counted at edge C alone, which is 0 when no event has
+  that count edge.
+* An event is no longer seen by a read once a clear has taken effect between
+  its count edge and the read.
+
+You can check a clear at the pins by this rule, which holds for every counter
+and is the only one that a discard allows. The value returned by a read whose
+AR handshake completes at the clear edge, plus the value of the counter once
+every later event is seen, equals the number of events since the previous
+clear or cfg reset of that counter, modulo 2^32, less the events that sections
+Core reset and cfg reset allow to be lost. For ``RX_COUNT`` and ``TX_COUNT``
+the table also fixes the side of the clear on which each flit falls. The
+discards of one count edge are all removed or all kept. Eight flits for one
+disabled egress whose beat 15 is in the same cycle are mostly discarded in one
+cycle, but the cycle of each discard depends on the state of its VOQ, which
+the pins do not show, so a testbench can expect all or none only of a group
+whose discards it has seen counted together.
+
+A counter may be cleared while the core is in reset, because the counters are
+in the cfg_clk domain and a core reset keeps the registers. Counting edges from
+edge 1 of the core reset as section Resets does, the last event that the core
+makes has its count edge at core edge 6 or earlier. A clear at core edge 8 or
+later therefore leaves the counter at 0 until the count edge of the first
+event after the core reset ends. An earlier clear follows the table. Of the
+events just before the core reset, an RX flit whose beat 15 is in core cycle 1
+or 2 and a TX flit whose beat 15 is in core cycle 3 may be lost, and earlier
+ones are counted. A discard that the block makes in core cycle 2 or later may
+be lost.
+
+A cfg reset sets every counter to 0, as in revision 1. After it, with cfg_clk
+edges counted from edge 1 after cfg_rst_n rises, RX and TX events whose count
+edge is cfg edge 3 or later are counted, and discards from cfg edge 4. Earlier
+events are lost. The first handshake after the reset completes at cfg edge 4,
+so the first clear takes effect at cfg edge 5 at the earliest. It removes the
+events counted at edges 3 and 4 and keeps those counted at edge 5. A clear
+whose B handshake has not completed by cfg edge 3 after cfg_rst_n falls gets
+no response, and the counter is 0 from cfg cycle 3 whether or not the clear
+took effect.
 
 AXI4-Lite handshakes
 --------------------
@@ -534,7 +643,16 @@ Where requests meet
    * - ``CREDIT_LIMIT`` write outside 1 to 32, or without ``wstrb[0]``
      - no change, response OKAY
    * - a write to a read-only or unmapped address
-     - no change, response OKAY
+     - no change, response OKAY. In revision 2 a write to a counter clears it.
+   * - revision 2: a counter cleared in the cfg cycle of one of its events
+     - as section Revision 2. The event is counted after the clear if its
+       count edge is the clear edge.
+   * - revision 2: a read of a counter and its clear completing together
+     - the read returns the value before the clear, which is the value
+       removed
+   * - revision 2: several discards for one egress with the clear edge as
+       their count edge
+     - all are counted after the clear
    * - an access in the first cycle after a core reset
      - as section Core reset, with no flit before the first credit
    * - an access in the first cycle after a cfg reset
