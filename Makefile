@@ -12,11 +12,16 @@ SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/flow.mk
 include flow/route.mk
 include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk
+include flow/revision2.mk
+
+# The hand-off is revision 2's layout
+VIEWS_LAYOUT := $(REV2_DIR)
 include flow/views.mk
 
 .PHONY: help ci check-function check-early check-floorplan check-route-cases own-checks own-cases own-check-cases signoff
@@ -24,9 +29,10 @@ include flow/views.mk
 help:
 	@echo "make ci          the landing checks (README)"
 	@echo "make sim TEST=x  one testbench run in the simulator"
-	@echo "make synth|floorplan|pdn|scan|place|cts|route|eco|gds   flow stages"
+	@echo "make synth|floorplan|pdn|scan|place|cts|route|gds   flow stages of revision 1"
 	@echo "make own-checks  the project's own checks on the final layout"
-	@echo "make views       hand-off views of the final layout in build/views, each read back"
+	@echo "make eco         revision 2, the functional ECO of the routed layout, to GDS"
+	@echo "make views       hand-off views of the revision 2 layout in build/views, each read back"
 	@echo "make views-cases each read-back of the views on a bad view"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then sign-off (SIGNOFF_FLAGS=--release for a release)"
@@ -37,30 +43,39 @@ help:
 # stage that writes it, so that no two makes build one target at once.
 CI_DIR      := $(BUILD)/ci
 CI_THREADS  ?= $(shell nproc)
-CI_FLOW     := place route eco
+CI_FLOW     := place route rev1-final
 CI_PLACED   := check-early check-floorplan
 CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
   equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks $(addprefix case-,$(CLOCK_CASES)) check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
   own-check-cases
-CI_STEPS     = $(CI_FLOW) check-function $(CI_PLACED) $(CI_ROUTED)
+CI_STEPS     = rev2-src $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) $(CI_ROUTED) $(CI_REV2_FLOW) \
+  $(CI_REV2_ROUTED)
+
+# Revision 2: the ECO through detailed routing, its function checks on the patched copy, the
+# frozen check, the proof and the own checks on the ECO layout
+CI_REV2_FLOW   := rev2-finish
+CI_REV2_ROUTED := rev2-check-power rev2-check-frozen rev2-equiv-final rev2-check-scan rev2-check-xprop \
+  rev2-check-clocks rev2-check-clock-slew rev2-check-mix rev2-check-route
 
 # Threads of each step, and the step that it waits for. The sign-off command runs four jobs
 # in check-function and three at a time in check-early.
 CI_ONE_THREAD = check-floorplan check-mix $(addprefix case-,$(filter mix_%,$(CHECK_CASES))) check-route \
-  check-route-cases own-check-cases
+  check-route-cases own-check-cases rev2-src rev2-check-mix rev2-check-route rev2-check-frozen
 ci_threads = $(strip \
-  $(if $(filter $(CI_FLOW) equiv-final $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
-  $(if $(filter check-function,$(1)),4, \
+  $(if $(filter $(CI_FLOW) $(CI_REV2_FLOW) equiv-final rev2-equiv-final $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
+  $(if $(filter check-function rev2-check-function,$(1)),4, \
   $(if $(filter check-early,$(1)),3, \
   $(if $(filter $(CI_ONE_THREAD),$(1)),1,$(CHECK_THREADS))))))
-ci_after = $(strip $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter eco,$(1)),route, \
-  $(if $(filter $(CI_ROUTED),$(1)),eco))))
+ci_after = $(strip $(if $(filter place rev2-check-function,$(1)),rev2-src, \
+  $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter rev1-final,$(1)),route, \
+  $(if $(filter $(CI_ROUTED) $(CI_REV2_FLOW),$(1)),rev1-final,$(if $(filter $(CI_REV2_ROUTED),$(1)),rev2-finish))))))
 
 # Run every landing check, and count them
 ci:
 	@mkdir -p $(CI_DIR)
-	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS)" bash -c "$$CI_SCHEDULE" ci \
+	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS) $(REV2_OWN_CHECKS) rev2_frozen:rev2-check-frozen" \
+	  bash -c "$$CI_SCHEDULE" ci \
 	  $(foreach step,$(CI_STEPS),$(step):$(call ci_threads,$(step)):$(call ci_after,$(step)))
 
 define ci_schedule
@@ -152,6 +167,10 @@ export CI_SCHEDULE := $(value ci_schedule)
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
+# The same on revision 2's patched copy of the RTL and bench
+rev2-check-function: $(REV2_DIR)/design.json
+	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_function
+
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
@@ -225,10 +244,20 @@ own-check-cases:
 	  echo "case unlisted_miss: FAIL, an unlisted miss was let through"; exit 1; fi
 	@echo "case unlisted_miss: PASS, the unlisted miss failed as expected"
 
-# Build every stage to GDS, then run the project's own checks and the whole sign-off, which
-# runs even where an own check fails
-signoff: $(BUILD)/flow/final.gds
+# Build both layouts to GDS, run the project's own checks on each, then the whole sign-off of
+# both configurations side by side, which run even where an own check fails
+signoff: $(BUILD)/flow/final.gds $(REV2_DIR)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-route own-checks || status=1; \
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq || status=1; \
+	$(MAKE) --no-print-directory rev2-check-route rev2-own-checks || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	echo "sign-off of both configurations, logs in $(BUILD)/signoff/raisin_voq.log and raisin_voq_rev2.log"; \
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq > $(BUILD)/signoff/raisin_voq.log 2>&1 & \
+	first=$$!; \
+	signoff run $(REV2_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq_rev2 \
+	  > $(BUILD)/signoff/raisin_voq_rev2.log 2>&1 & \
+	second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	tail -n 40 $(BUILD)/signoff/raisin_voq.log $(BUILD)/signoff/raisin_voq_rev2.log; \
 	exit $$status

@@ -354,6 +354,12 @@ The register block is an AXI4-Lite slave on the ungated cfg_clk branch. It holds
 are in Raisin-VOQ Interface, section Registers. The counters live in cfg_clk and
 add the event pulses sampled at each cfg_clk edge.
 
+In revision 2 a write to a counter word clears the counter. The write decode
+selects the counter, which then loads the events sampled at the clear edge
+instead of adding them, so no event is lost. The clear adds no register, and
+``ID`` is a constant of the read multiplexer. Section Revision 2 ECO describes
+how the change is made on the routed layout of revision 1.
+
 
 Clocks and modes
 ================
@@ -1013,6 +1019,92 @@ them (105,606 at ``OQ_DEPTH`` 2). The flow swaps every register for a scan flop 
 adds clock trees and buffers, and the final layout holds 128,050
 cells (run 021).
 
+
+Revision 2 ECO
+==============
+
+Revision 2 is made as a functional ECO of revision 1's routed layout, which
+stays as it is: its RTL, bench, constraints and flow scripts are unchanged, and
+``make`` rebuilds its database. The RTL and bench changes are one patch,
+``eco/revision2.patch``, which make applies to a copy of the sources under
+``build/rev2/src``. The ECO then runs as scripted steps on revision 1's
+``final.odb``, each with a checkpoint in ``build/rev2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - What it does
+   * - synthesis
+     - the patched RTL with revision 1's synthesis script and settings
+   * - changed registers
+     - the equivalence checker compares revision 1's netlist with the new one
+       register by register, in one sweep that lists every compare point that
+       differs. It finds the 768 counter bits and bits 0 and 1 of the read
+       data register, and leaves no point undecided.
+   * - cone copy
+     - the logic behind each changed register is read from the new netlist,
+       down to registers, ports and macros, and copied into the database
+       under new names. Each boundary signal is read on the net on which the
+       register's old logic read it, found by tracing that logic back through
+       buffers and inverter pairs, so the copy takes no load off a distant
+       buffer tree. A signal that the old logic did not read is taken at its
+       source.
+   * - sweep
+     - the changed registers move to their new logic, and every gate left
+       without a load, traced back from their old inputs, is removed
+   * - placement
+     - each new cell starts at the mean of its nets' centres, and the detailed
+       placer legalizes the new cells with every other cell locked
+   * - routing
+     - global and detailed routing of the nets whose pins changed, with their
+       old wires removed. The clock nets are held as special nets, which the
+       router keeps as they are.
+   * - repair
+     - hold, setup and slew repair on the extracted wires, with every cell of
+       revision 1 and the clock tree held (dont_touch) and no cell moved. The
+       repair's nets are routed as above, then the rows are filled and the GDS
+       is written.
+
+The router moves other routed nets to make way for new wires unless they are
+held. Holding every unchanged net left three new pins without an access point,
+so only the clock nets are held, and the signal nets that the router moved are
+counted among the rerouted nets. A resized register would move its clock pin
+off the held clock wire, which is why no cell of revision 1 may be resized.
+
+The ECO has these targets, set from the size of the copied logic before the ECO
+run, and held as goals of the revision 2 sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added
+     - 4,000
+     - the copied cone of 3,492 cells, and one repair buffer for about every
+       seven of them
+   * - cells removed
+     - 4,000
+     - revision 1's synthesis had 3,317 cells behind the same registers, and its
+       repairs added buffers to them
+   * - cells moved
+     - 0
+     - the start cells are locked
+   * - nets rerouted
+     - 9,000
+     - the cone's 3,548 new nets, the old logic's nets that the sweep removes
+       (3,373 in revision 1's synthesis) and the 864 boundary nets, and 15%
+       more for the nets that the router moves to make way and the repair's
+       nets
+
+No margin of run 021 may fall by more than 2 ps without a reason: setup +33.4
+ps at SS, hold +6.8 ps at FF and a port skew of 21.0 ps. The clock report keeps
+revision 1's insertion delay, skew and trunk figures, and the clock slew must
+stay at or under 59.7 ps at SS, since no clock wire is rerouted.
 
 Verification
 ============
