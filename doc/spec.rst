@@ -1165,7 +1165,16 @@ beat appears while ``egr_up`` is low.
        from a random start state and in each cycle of a crossing
    * - test=axi
      - register map, byte strobes, limit writes out of range, read and write in
-       one cycle, counter read as it increments
+       one cycle, counter read as it increments. In revision 2 the counter
+       clear sequence follows, which you can also run alone as
+       test=counter_clear: each kind of counter cleared in every core cycle
+       from 8 before to 8 after its events, eight discards for one egress
+       together, reads at the clear edge and at each later cfg_clk edge of the
+       window, clears with any data and strobes that leave the other counters
+       alone, a clear during a core reset, the first write after a cfg reset
+       around the release, flits closed in cycles -2 to 4 of a core reset,
+       clears cut by a cfg reset in each cycle of the write, and TX flits and
+       discard groups in each cycle around the end of a cfg reset
    * - test=pause_edge
      - pause in the cycle of a last beat with an empty queue, single-cycle
        pauses, a pause in each cycle of a flit
