@@ -50,7 +50,7 @@ CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addpre
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
   own-check-cases
 CI_STEPS     = rev2-src $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) $(CI_ROUTED) $(CI_REV2_FLOW) \
-  $(CI_REV2_ROUTED)
+  $(CI_REV2_ROUTED) rev2-formal rev2-formal-cases
 
 # Revision 2: the ECO through detailed routing, its function checks on the patched copy, the
 # frozen check, the proof and the own checks on the ECO layout
@@ -61,13 +61,14 @@ CI_REV2_ROUTED := rev2-check-power rev2-check-frozen rev2-equiv-final rev2-check
 # Threads of each step, and the step that it waits for. The sign-off command runs four jobs
 # in check-function and three at a time in check-early.
 CI_ONE_THREAD = check-floorplan check-mix $(addprefix case-,$(filter mix_%,$(CHECK_CASES))) check-route \
-  check-route-cases own-check-cases rev2-src rev2-check-mix rev2-check-route rev2-check-frozen
+  check-route-cases own-check-cases rev2-src rev2-check-mix rev2-check-route rev2-check-frozen rev2-formal \
+  rev2-formal-cases
 ci_threads = $(strip \
   $(if $(filter $(CI_FLOW) $(CI_REV2_FLOW) equiv-final rev2-equiv-final $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
   $(if $(filter check-function rev2-check-function,$(1)),4, \
   $(if $(filter check-early,$(1)),3, \
   $(if $(filter $(CI_ONE_THREAD),$(1)),1,$(CHECK_THREADS))))))
-ci_after = $(strip $(if $(filter place rev2-check-function,$(1)),rev2-src, \
+ci_after = $(strip $(if $(filter place rev2-check-function rev2-formal rev2-formal-cases,$(1)),rev2-src, \
   $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter rev1-final,$(1)),route, \
   $(if $(filter $(CI_ROUTED) $(CI_REV2_FLOW),$(1)),rev1-final,$(if $(filter $(CI_REV2_ROUTED),$(1)),rev2-finish))))))
 

@@ -4,7 +4,9 @@ Raisin-VOQ Design Review
 
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it and recomputing its budgets. Findings DR1 to DR11 come
-from the first review and R2-1 to R2-5 from a second one. All findings held
+from the first review and R2-1 to R2-5 from a second one. RV2-1 to RV2-10 come
+from a review of the revision 2 text of Raisin-VOQ Interface (section Revision
+2) against the requirements, before its patch was written. All findings held
 against the plan, and the plan was fixed as shown. The runs named below are
 those of Raisin-VOQ Specification, section Verification, and the Murphi models
 are described in the document Protocol models.
@@ -160,3 +162,90 @@ are described in the document Protocol models.
        each cfg_clk edge.
      - test=enables (busy egress disabled with flits for it at all ingress
        ports)
+   * - RV2-1
+     - An RX flit's beat 15 in core cycle 0 of a core reset has its count edge
+       at core edge 4. A clear at edge 4 keeps it by the table, while the text
+       said the counter reads 0 after a clear during a core reset.
+     - serious
+     - The text gives the last count edge of a core reset (edge 6) and says
+       that only a clear at edge 8 or later leaves 0. An earlier clear follows
+       the table.
+     - the counter-clear sequence of test=axi (clear at edge 8 of a core
+       reset, then no count until new flits)
+   * - RV2-2
+     - The AW and W handshakes of a clear complete at cfg edge 1 of a cfg
+       reset and the B handshake at edge 3, with OKAY, while the text said
+       that a write under way gets no response.
+     - serious
+     - A clear whose B handshake has not completed by cfg edge 3 after the
+       reset starts gets no response, and the counter is 0 either way.
+     - the counter-clear sequence of test=axi (cfg reset in each cycle of a clear write)
+   * - RV2-3
+     - An RX flit counted at the clear edge C is 6 cycles before a read at
+       C+2. One rule gave 1, the 8-cycle window 0 or 1. The text also said
+       that revision 2 differs in nothing else, while it adds exact count
+       edges.
+     - minor
+     - RX and TX reads are exact (the counter after the cfg edge before the
+       read), the window stays for discards, a clear between an event and a
+       read is named, and the count edges are said to hold in both revisions.
+     - the counter-clear sequence of test=axi (every read of the sweeps checked exactly)
+   * - RV2-4
+     - Two clears of one counter with events between and after them make the
+       sum rule fail when "last cleared" is read as the clear under test. It
+       also ignored events that a reset may lose, and the wrap.
+     - minor
+     - The rule counts since the previous clear or cfg reset, modulo 2^32,
+       less the events that the reset rules let be lost.
+     - the counter-clear sequence of test=axi (sum checked at every clear of the sweeps)
+   * - RV2-5
+     - A design that adds four of eight same-edge discards before the clear and
+       four after passes every pin check, because the discard cycle is not
+       seen.
+     - minor
+     - The text says that discards of one count edge fall on one side, and
+       that a testbench can expect all or none only of a group that it has
+       seen counted together. A group of eight flits with one beat 15 cycle
+       was seen split over several edges once.
+     - the counter-clear sequence of test=axi (all or none over a sweep of the clear across
+       groups seen counted together, 27 kept and 22 removed). A group that is
+       not counted together is not checked.
+   * - RV2-6
+     - A flit dropped for want of a slot, or cleared by a core reset, could be
+       read as a discard, and no bound told the bench how long to wait.
+     - minor
+     - A discard is defined, drops and flushes are not discards, and a discard
+       is counted at most 133 core cycles after its cause on the pins.
+     - the counter-clear sequence of test=axi (final reads after the bound), test=enables
+   * - RV2-7
+     - An RX flit in core cycle 1 of a core reset must be counted under one
+       reading of the text and may be lost under the other.
+     - minor
+     - The text gives the cycles in which events may be lost: RX beat 15 in
+       cycle 1 or 2, TX beat 15 in cycle 3, and discards from cycle 2.
+     - the counter-clear sequence of test=axi (flits with beat 15 around a core reset)
+   * - RV2-8
+     - The cfg reset window had no numbers, and the first clear's removal was
+       ambiguous at its own edge.
+     - minor
+     - Counted from cfg edge 1 after the rise: RX and TX from count edge 3,
+       discards from 4, and the first clear at edge 5 keeps the events of
+       edge 5.
+     - the counter-clear sequence of test=axi (RX and TX flits and a discard group around the end
+       of a cfg reset, then the first clear)
+   * - RV2-9
+     - The access code RC means clear on read, so a register model built from
+       the table would expect a second read to return 0.
+     - minor
+     - The table says WC, and the text says that a read never clears.
+     - the counter-clear sequence of test=axi (repeated reads of every counter)
+   * - RV2-10
+     - The wrap from 0xFFFFFFFF, and a clear at the wrap, cannot be reached
+       from the pins in a simulation.
+     - minor
+     - The text says that the counter wraps from 0xFFFFFFFF to 0. A proof
+       covers what the pins cannot reach.
+     - ``make rev2-formal``: a k-induction proof from any state that each
+       counter's next value is its sum modulo 2^32, or the events of the clear
+       edge after a clear (seen to fail on a saturating counter and on a clear
+       that drops its edge's discards)

@@ -12,6 +12,27 @@ from a fresh clone and signed off, and from the views that ``make views`` wrote
 in that run.
 
 
+Revision 2
+==========
+
+The hand-off is revision 2, made as a functional ECO of revision 1's routed
+layout. Its outline, pins, ports, clock tree, scan chains and port timing are
+revision 1's, so a chip that integrates revision 1 takes revision 2 in place.
+For software two things change, as Raisin-VOQ Interface gives in its section
+Revision 2:
+
+* ``ID`` reads 0x52560002 (revision 1: 0x52560001). Read it to tell the two
+  apart.
+* A write to ``RX_COUNT[i]``, ``TX_COUNT[j]`` or ``DISCARD_COUNT[j]`` clears
+  that counter, whatever its data and strobes. In revision 1 such a write is
+  ignored. A read whose AR handshake completes at the edge at which the
+  clear takes effect returns exactly the value that the clear removes, so a
+  read and a clear timed together lose no event.
+
+Software that never writes the counters sees no difference but the ``ID``
+value.
+
+
 Outline and pins
 ================
 

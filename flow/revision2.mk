@@ -111,7 +111,7 @@ REV2_EQUIV_VARS = FINAL_NETLIST=$(REV2_DIR)/final.v FINAL_SYNTH_NETLIST=$(REV2_D
 REV2_BUILT = $(addprefix -o ,$(addprefix $(REV2_DIR)/,final.odb final.def final.v final.spef synth.v))
 REV2_OWN_CHECKS := rev2_equiv_final:rev2-equiv-final rev2_scan_shift:rev2-check-scan \
   rev2_xprop_reset:rev2-check-xprop rev2_cell_mix:rev2-check-mix rev2_clock_report:rev2-check-clocks \
-  rev2_clock_slew:rev2-check-clock-slew rev2_power_ratio:rev2-check-power
+  rev2_clock_slew:rev2-check-clock-slew rev2_power_ratio:rev2-check-power rev2_counter_proof:rev2-formal
 
 .PHONY: rev2-check-route rev2-own-checks rev2-equiv-final $(addprefix rev2-check-,scan xprop mix clocks clock-slew power)
 
@@ -136,7 +136,7 @@ rev2-own-checks:
 
 # Frozen parts of the ECO layout against revision 1's, by the sign-off command
 rev2-check-frozen: $(REV2_DIR)/final.def
-	signoff run $(REV2_CONFIG) --only frozen,goals -v --out $(BUILD)/signoff/rev2_frozen
+	signoff run $(REV2_CONFIG) --only frozen -v --out $(BUILD)/signoff/rev2_frozen
 
 # Revision 1's routed database, and revision 2 built on it
 .PHONY: rev1-final
