@@ -194,3 +194,14 @@ $(addprefix case-,$(FORMAL_CASES)): case-%: tests/cases/%.sed $(REV2_DIR)/design
 	@grep -q "DONE (FAIL" $(REV2_FORMAL)_cases/$*/sby.log || { echo "case $*: FAIL, the proof failed for another reason"; \
 	  tail -5 $(REV2_FORMAL)_cases/$*.log; exit 1; }
 	@echo "case $*: PASS, the proof failed as expected"
+
+# Draw the ECO layout with its new cells marked, in OpenROAD because the layout tool
+# draws no pictures
+.PHONY: rev2-picture
+rev2-picture: $(REV2_DIR)/reports/eco.png
+
+$(REV2_DIR)/reports/eco.png: $(REV2_DIR)/final.def flow/rev2_picture.tcl
+	rm -f $@
+	REV2_DIR=$(REV2_DIR) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rev2_picture.tcl \
+	  > $(REV2_DIR)/logs/picture.log 2>&1
+	test -s $@
