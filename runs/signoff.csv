@@ -18,3 +18,22 @@ raisin_voq,setup_slack_ns,0.033429
 raisin_voq,synth_cells,105590
 raisin_voq,timed_endpoints,110148
 raisin_voq,wire_length_um,1.42815e+06
+raisin_voq_rev2,bench_cycles_per_flit,16
+raisin_voq_rev2,bench_idle_end_ns,2110
+raisin_voq_rev2,bench_idle_start_ns,110
+raisin_voq_rev2,bench_latency_cycles,12
+raisin_voq_rev2,bench_workload_end_ns,1811
+raisin_voq_rev2,bench_workload_start_ns,192
+raisin_voq_rev2,cell_area_um2,19387.8
+raisin_voq_rev2,core_area_um2,60097.8
+raisin_voq_rev2,die_area_um2,62234.8
+raisin_voq_rev2,excepted_endpoints,8
+raisin_voq_rev2,exceptions,8
+raisin_voq_rev2,hold_slack_ns,0.006794
+raisin_voq_rev2,max_delays_ns,0.4
+raisin_voq_rev2,period_ns,0.909
+raisin_voq_rev2,power_mw,203.354
+raisin_voq_rev2,setup_slack_ns,0.033985
+raisin_voq_rev2,synth_cells,105050
+raisin_voq_rev2,timed_endpoints,110148
+raisin_voq_rev2,wire_length_um,1.44203e+06
