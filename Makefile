@@ -246,19 +246,17 @@ own-check-cases:
 	@echo "case unlisted_miss: PASS, the unlisted miss failed as expected"
 
 # Build both layouts to GDS, run the project's own checks on each, then the whole sign-off of
-# both configurations side by side, which run even where an own check fails
+# both configurations, which run even where an own check fails. The two sign-offs run one
+# after the other: side by side they ran out of the machine's 47 GB (release 1.2, run 024).
 signoff: $(BUILD)/flow/final.gds $(REV2_DIR)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-route own-checks || status=1; \
 	$(MAKE) --no-print-directory rev2-check-route rev2-own-checks || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	echo "sign-off of both configurations, logs in $(BUILD)/signoff/raisin_voq.log and raisin_voq_rev2.log"; \
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq > $(BUILD)/signoff/raisin_voq.log 2>&1 & \
-	first=$$!; \
-	signoff run $(REV2_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/raisin_voq_rev2 \
-	  > $(BUILD)/signoff/raisin_voq_rev2.log 2>&1 & \
-	second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	tail -n 40 $(BUILD)/signoff/raisin_voq.log $(BUILD)/signoff/raisin_voq_rev2.log; \
+	for config in $(CONFIG) $(REV2_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  echo "sign-off of $$config, log in $(BUILD)/signoff/$$name.log"; \
+	  signoff run $$config -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF)' $(BUILD)/signoff/$$name.log; \
+	done; \
 	exit $$status
