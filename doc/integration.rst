@@ -6,10 +6,11 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
-specified in Raisin-VOQ Interface. The figures below come from the final
-layout of release 1.1 (commit ``e89f175``), which the release run 021 built
-from a fresh clone and signed off, and from the views that ``make views`` wrote
-in that run.
+specified in Raisin-VOQ Interface. The hand-off is revision 2, release 1.2
+(commit ``2864a91``, run 024). Its outline, pins, clock tree and port timing
+are revision 1's, and the figures below come from the final layout of release
+1.1 (commit ``e89f175``, run 021) and from the views that ``make views`` wrote
+in that run, unless they name revision 2.
 
 
 Revision 2
@@ -369,8 +370,9 @@ clock multiplexers are not glitch-free.
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/views`` from the final layout in
-``build/flow``, which it builds first only where a file is missing. Each layout
+``make views`` writes the views of revision 2 into ``build/views`` from the
+final layout of the ECO in ``build/rev2``, which it builds first only where a
+file is missing. Each layout
 session reads only the views that it needs, and every timing model is written
 in a session of its own with only its corner loaded.
 
@@ -400,8 +402,8 @@ in a session of its own with only its corner loaded.
 Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
-a view edited by a case in ``tests/cases``. On the final layout (commit
-``520ac63``) every read-back passed, with the figures below.
+a view edited by a case in ``tests/cases``. On the revision 2 layout of the
+release 1.2 run every read-back passed, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -423,12 +425,12 @@ a view edited by a case in ``tests/cases``. On the final layout (commit
    * - SPEF with netlist and func SDC
      - timer (``read_spef``)
      - every driver with a load annotated. In functional mode the worst setup
-       is +25.4 ps at SS, +146.8 ps at TT and +200.2 ps at FF, and the worst
-       hold +27.0 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
+       is +25.4 ps at SS, +146.7 ps at TT and +200.0 ps at FF, and the worst
+       hold +26.4 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
    * - SDC
      - timer (``read_sdc``), at SS
      - every RTL port named in both modes. The shift mode's worst setup is
-       +274.0 ps and its worst hold +22.6 ps.
+       +274.0 ps and its worst hold +23.4 ps.
    * - GDS
      - KLayout
      - one top cell of the LEF's size, and 2,317 pin labels that match the

@@ -29,3 +29,5 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 021,2026-12-25,release 1.1: e89f175 from a fresh clone with whole sign-off under --release (pass; sign-off setup +33.4 ps hold +6.8 ps),signoff,25.4,0,8.4,,0,19350,128050,69.6
 022,2026-12-25,CI on a clean clone of e89f175 (35 of 35 steps in 897 s),eco,25.4,0,8.4,,0,19350,128050,69.6
 023,2026-12-25,revision 2 ECO on the routed layout of e89f175 (770 registers; 3519 cells added and 3044 removed; no clock wire moved),rev2-finish,25.4,0,9.2,,0,19388,128524,69.7
+024,2026-12-25,release 1.2: 2864a91 from a fresh clone; revision 1 sign-off pass; revision 2 sign-off killed by memory side by side and run alone,signoff,25.4,0,9.2,,0,19388,128524,69.7
+025,2026-12-25,CI on a clean clone of 2ed8883 beside a whole sign-off (49 of 49 steps in 2551 s),rev2-finish,25.4,0,9.2,,0,19388,128524,69.7
