@@ -49,8 +49,8 @@ CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addpre
   equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks $(addprefix case-,$(CLOCK_CASES)) check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
   own-check-cases
-CI_STEPS     = rev2-src $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) $(CI_ROUTED) $(CI_REV2_FLOW) \
-  $(CI_REV2_ROUTED) rev2-formal rev2-formal-cases
+CI_STEPS     = rev2-src $(CI_FLOW) $(CI_REV2_FLOW) check-function rev2-check-function $(CI_PLACED) $(CI_REV2_ROUTED) \
+  $(CI_ROUTED) rev2-formal rev2-formal-cases
 
 # Revision 2: the ECO through detailed routing, its function checks on the patched copy, the
 # frozen check, the proof and the own checks on the ECO layout
