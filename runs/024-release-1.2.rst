@@ -32,7 +32,7 @@ both sign-offs side by side,   14:41:01     89 min 43 s
 4 jobs each
 ``make signoff`` in all                     125 min 36 s   16.2 GB resident
 ``make views``                 16:10:44     2 min 56 s     5.7 GB resident
-revision 2's sign-off alone    16:17:59     still running when this record was written
+revision 2's sign-off alone    16:17:59     101 min 4 s
 ============================== ============ ============== =======================
 
 Flow and ECO
@@ -92,9 +92,25 @@ memory)::
 
 Revision 2 alone, in the same clone, with ``--release``::
 
-  (still running when this record was written; as far as it had gone:
-   lock, size, design, structure, grid, crossings, bench, coverage, frozen,
-   equiv, lvs, parasitics, slack, corners, rtl and macros passed)
+  PASS  lock         2 of 2 items passed
+  PASS  frozen       7 of 7 items passed, 822 s (ports, pins, pin order, outline,
+                     placement and clock tree; 3,044 removed cells excepted)
+  PASS  slack        36 of 36 items passed, 2045 s
+          setup/func/SS : 0.033985 ns, egr_pause[1] to g_port[1].u_egress.entry_data[158]
+          hold/shift/FF : 0.006794 ns, ing_data[338] to g_port[2].u_ingress.in_data_q[82]
+  PASS  clocks       13 of 13 items passed, 5182 s (port skew 21.2 ps at SS)
+  PASS  drc          3 of 3 items passed, 5900 s
+  PASS  mutants      2 of 2 items passed, 6034 s (29 of 30 caught, 3 proved
+                     equivalent; 19 of 20 control mutants caught, 1 equivalent)
+  PASS  goals        7 of 7 items passed (cells added 3519, removed 3044,
+                     moved 0, nets rerouted 7795)
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS raisin_voq_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both configurations therefore passed the whole sign-off under the release
+bars in one fresh clone, revision 2's in a second command after ``make
+signoff`` had stopped on memory. Its figures are those of the record run on
+the main checkout, to the last digit.
 
 Before and after
 ----------------
@@ -118,9 +134,9 @@ Sign-off figures of revision 2 against run 021, in ps unless named::
   lines / branches covered           671 / 277    683 / 281
   mutants caught, all / control   29, 19 of 30, 20  29, 19 of 30, 20
 
-The revision 2 figures are those of the whole sign-off with ``--record`` on
-the main checkout (commit 41418d2 with the same layout, SIGNOFF PASS, 29
-checks). No margin fell by more than 2 ps: hold at SS fell by 0.3 ps
+The revision 2 figures are those of its release sign-off, the same as the
+whole sign-off with ``--record`` on the main checkout (commit 41418d2 with the
+same layout, SIGNOFF PASS). No margin fell by more than 2 ps: hold at SS fell by 0.3 ps
 and at FF in shift mode by 0.06 ps, and the port skew rose by 0.2 ps, from
 the coupling of new wires beside the held clock wires. Revision 1's figures
 in this run are run 021's: its record check passed, 21 of 21 figures within

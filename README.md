@@ -12,27 +12,29 @@ register block on a 550 MHz configuration clock.
 ![Routed layout with its clock nets](doc/images/routed.png)
 
 The hand-off is revision 2, release 1.2 (commit `2864a91`, run 024). Revision 2
-clears a counter on a write and reads `ID` as 0x52560002, and it is made as a
+clears a counter on a write and reads `ID` as 0x52560002. It is made as a
 functional ECO of revision 1's routed layout: 3,519 cells added and 3,044
-removed in the register block's region, no cell moved, no clock wire or pin
-changed (`doc/images/eco.png`). Revision 1 is release 1.1 (commit `e89f175`,
-run 021) and release 1.0 (commit `8cbd721`, run 018), and `make` still
-rebuilds its layout, on which the ECO runs. In one fresh clone of commit `2864a91`, beside the locked limits,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` built both layouts from
-synthesis to GDS, ran every own check on both and passed revision 1's
-whole sign-off under the release bars (SIGNOFF PASS, lock included).
-Revision 2's sign-off, run beside it, was killed when the machine ran out
-of memory, and was run again alone in the same clone with the same command:
-that run was still going when this README was written, and its result is in `runs/024-release-1.2.rst`. `make views` wrote and read back every view of revision 2.
-`make signoff` now runs the two sign-offs one after the other (commit
-`2ed8883`). On the main checkout a whole sign-off of revision 2 passed
-(SIGNOFF PASS, 29 checks) and wrote its figures to `runs/signoff.csv`. The picture shows
-revision 1's final layout with its clock nets, which revision 2 keeps.
+removed in the register block's region, no cell moved, and no clock wire or
+pin changed (`doc/images/eco.png`). Revision 1 is release 1.1 (commit
+`e89f175`, run 021) and release 1.0 (commit `8cbd721`, run 018), and `make`
+still rebuilds its layout, on which the ECO runs. The picture shows revision
+1's final layout with its clock nets, which revision 2 keeps.
+
+In one fresh clone of commit `2864a91`, beside the locked limits, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` built both layouts from synthesis
+to GDS, ran every own check on both, and passed revision 1's whole sign-off
+under the release bars (SIGNOFF PASS, lock included). Revision 2's sign-off,
+run beside it, was killed when the machine ran out of memory. It was run again
+alone in the same clone with the same command and gave SIGNOFF PASS with 30
+checks, the frozen check, the ECO goals, the lock and the record included.
+`make views` wrote and read back every view of revision 2. `make signoff` now
+runs the two sign-offs one after the other (commit `2ed8883`).
 
 The figures below come from the release 1.2 run (`runs/024-release-1.2.rst`)
 for revision 2 and from run 021 for revision 1, unless the run column names
-another. A CI rehearsal on a clean clone of commit `2ed8883` with an empty home
-folder (run 025) ran beside revision 2's sign-off: all 49 steps passed in 2,551 s (`runs/025-ci-revision-2.rst`).
+another. A CI rehearsal on a clean clone of commit `2ed8883` with an empty
+home folder (run 025), run beside revision 2's sign-off, passed all 49 steps
+in 2,551 s (`runs/025-ci-revision-2.rst`).
 
 ## Targets and results
 
@@ -106,9 +108,9 @@ Closed in this version:
   clear (`make rev2-formal`).
 - Setup and hold met in both modes at both corners in the flow's own timing of
   both layouts, with no router rule violation.
-- The whole sign-off in both modes at every corner: revision 1 under the
-  release bars in the release 1.2 run, and revision 2 on the main checkout
-  (SIGNOFF PASS, 29 checks, which wrote its record): timing, electrical,
+- The whole sign-off of both configurations in both modes at every corner,
+  under the release bars in the one clone of release 1.2 (run 024), and of
+  revision 2 on the main checkout, which wrote its record: timing, electrical,
   clocks, IR drop, power, DRC, LVS, equivalence, gate-level simulation,
   coverage, mutants and, for revision 2, the frozen parts and the ECO goals.
 - The landing checks (`make ci`) run both revisions' steps side by side within
