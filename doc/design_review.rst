@@ -6,7 +6,9 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it and recomputing its budgets. Findings DR1 to DR11 come
 from the first review and R2-1 to R2-5 from a second one. RV2-1 to RV2-10 come
 from a review of the revision 2 text of Raisin-VOQ Interface (section Revision
-2) against the requirements, before its patch was written. All findings held
+2) against the requirements, before its patch was written. G-1 to G-8 come
+from a review of Raisin-VOQ Specification, section Speed grade 1.2 GHz, against
+the requirements, before the grade's layout work. All findings held
 against the plan, and the plan was fixed as shown. The runs named below are
 those of Raisin-VOQ Specification, section Verification, and the Murphi models
 are described in the document Protocol models.
@@ -249,3 +251,85 @@ are described in the document Protocol models.
        counter's next value is its sum modulo 2^32, or the events of the clear
        edge after a clear (seen to fail on a saturating counter and on a clear
        that drops its edge's discards)
+   * - G-1
+     - A register drives ``addr_in`` of a macro directly, and the section had no
+       hold term for the macro's 50 ps. With a clock lead of about 16 ps at FF
+       (27 ps at SS in run 021), 16 + 0.95 x 33.8 - 50 - 10 = -11.9 ps with
+       LVT registers.
+     - serious
+     - A hold table gives every macro input 50 ps and 10 ps of uncertainty at
+       every corner, met by the macro's clock lead and by hold buffers ahead of
+       the pins (1,200 in revision 1). Each buffer takes about 30 ps to 45 ps
+       at SS out of the budget from a register to an SRAM input.
+     - run 026, the profile of revision 2's layout at the grade's constraints,
+       SS, TT and FF, both modes (hold at FF and SS at every endpoint, macro
+       pins included), and the grade's sign-off
+   * - G-2
+     - The two trees share no path below the root, so hold at FF takes
+       2 x 5% x about 204 ps = 20.4 ps of OCV. A crossing pair of LVT
+       registers with no logic has 0.95 x 33.8 - 5.4 - 10 - 20.4 = -3.7 ps.
+     - serious
+     - A hold row for crossings asks for a data delay at FF of about the OCV
+       and the uncertainty, which hold repair provides. Launch registers on
+       crossings are not swapped to SLVT, because the grade's ECO keeps every
+       register as it is.
+     - run 026, run 027 (hold at FF and SS after the ECO) and the grade's
+       sign-off
+   * - G-3
+     - The SRAM budgets took a 50 ps clock lead both ways, while run 021
+       measured 27 ps to 62 ps. A read needs the smallest lead (565 ps becomes
+       542 ps) and a write the largest (593 ps becomes 581 ps).
+     - moderate
+     - The read budget takes 27 ps and the write budget 62 ps (543 ps and
+       582 ps), and the SRAM figures are marked as estimates. The constraints'
+       10% derate stays, and no SS/TT ratio of standard cells is applied,
+       because sign-off times the macro with the same typical view and derate.
+     - run 026 and the grade's sign-off
+   * - G-4
+     - The section said that the hold margins are unchanged, but swapping both
+       registers of a pair to SLVT cuts its hold slack by about 7.3 ps at FF.
+     - moderate
+     - The sentence is removed. Hold is timed again at FF and SS after each
+       repair step, and the grade's ECO swaps logic cells only, never a
+       register, clock gate or clock buffer.
+     - run 027
+   * - G-5
+     - A crossbar stage runs from an ingress region to another region, and
+       their clock paths part at the root. About 350 ps unshared give 35 ps of
+       OCV, not 25, so with 20 ps between gates a stage has about 640 ps, not
+       670, and an enable from a flop of another region about 393 ps, not 403.
+     - moderate
+     - Rows for paths between regions count OCV from the root (34 ps) and the
+       gates' 20 ps spread. A stage between regions has 641 ps and an enable
+       from another region 390 ps, and the crossbar and matcher stages are
+       held to the 641 ps.
+     - run 026 (timing with common-path pessimism removal) and the grade's
+       sign-off
+   * - G-6
+     - The requirements give 410 ps on the flit ports and 730 ps on
+       AXI4-Lite. The grade's 376 ps and 669 ps give the block 34 ps and 61 ps
+       more of each period.
+     - moderate
+     - None. The grade's budgets are those that chip integration gives for the
+       grade, the same share of the period as at 1.1 GHz (the requirements'
+       inputs arriving at 45% of the period), and they are its sign-off limits.
+       The section says that a part that must also meet the 1.1 GHz part's
+       budgets at 1.2 GHz is not this grade.
+     - the grade's sign-off port budget check
+   * - G-7
+     - A 100 ps trunk and 250 ps below the gates make 350 ps, while the OCV
+       terms took an insertion delay of 340 ps.
+     - minor
+     - The terms take the figures of run 021's clock report at SS, which
+       revision 2 keeps. The trunk is 85.4 ps to 87.0 ps, gate to mean leaf
+       224.5 ps to 238.8 ps and insertion delay 334.4 ps, and the trunk OCV is
+       4 ps, 5% of 87.0 ps.
+     - run 026 and the grade's sign-off (timing)
+   * - G-8
+     - The gate setup of 52 ps was read at a 40 ps clock edge. At the 60 ps
+       edge of the slew limit the LVT ICG cells need 56 ps to 58 ps.
+     - minor
+     - The regional gates are the SLVT ICGx5 that section Clock tree builds,
+       46.4 ps to 47.5 ps at the 60 ps edge, so the term is 48 ps and the two
+       gate rows are recomputed with it. An LVT gate would not fit.
+     - run 026 and the grade's sign-off (timing)

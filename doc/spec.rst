@@ -11,6 +11,8 @@ an iterative round-robin matcher, and moved through a registered 128-bit
 crossbar into eight egress queues built from flip-flops. The block is
 implemented in ASAP7 at a 1.1 GHz core clock as one flat level, ``raisin_voq``,
 of about 106,000 synthesized cells with its 16 SRAM macros (section Sizing).
+A speed grade of revision 2 at a 1.2 GHz core clock is described in section
+Speed grade 1.2 GHz.
 
 What you see at the ports and registers, with its cycle rules, is given in the
 document Raisin-VOQ Interface. Cycle numbers here follow its section Cycle
@@ -1105,6 +1107,320 @@ No margin of run 021 may fall by more than 2 ps without a reason: setup +33.4
 ps at SS, hold +6.8 ps at FF and a port skew of 21.0 ps. The clock report keeps
 revision 1's insertion delay, skew and trunk figures, and the clock slew must
 stay at or under 59.7 ps at SS, since no clock wire is rerouted.
+
+
+Speed grade 1.2 GHz
+===================
+
+A faster grade of revision 2 runs core_clk at 1.2 GHz and cfg_clk at 600 MHz.
+Its function and RTL are those of revision 2, so every cycle count of this
+specification holds and each stage must fit the shorter period. The periods
+and port budgets of both grades stand in one table, ``constraints/grades.toml``,
+from which the functional constraints of each grade are generated. You change
+a period or a budget there and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Period
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - 0.833 ns
+     - 1.2 GHz
+     - chip PLL
+   * - ``cfg_clk``
+     - 1.666 ns
+     - 600 MHz
+     - same PLL, rising edges aligned with every second core_clk edge
+   * - ``scan_clk``
+     - 10 ns
+     - 100 MHz
+     - test controller, asynchronous to both, as in the 1.1 GHz part
+
+Each port budget keeps the share of its period that it has in the 1.1 GHz
+part, so the chip splits each path between the block and its neighbour as
+before. A part that must also meet the 1.1 GHz part's absolute budgets of
+410 ps and 730 ps at 1.2 GHz is not this grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 24 26
+
+   * - Ports
+     - Clock
+     - Budget
+     - Share of the period
+     - 1.1 GHz part
+   * - ``ing_*``, ``egr_*``
+     - core_clk
+     - 376 ps
+     - 45.1% of 833 ps
+     - 410 ps, 45.1% of 909 ps
+   * - ``s_axi_*``
+     - cfg_clk
+     - 669 ps
+     - 40.2% of 1,666 ps
+     - 730 ps, 40.2% of 1,818 ps
+   * - ``scan_in``, ``scan_out``, func
+     - core_clk
+     - 376 ps
+     - the flit budget
+     - 410 ps
+   * - ``scan_in``, ``scan_out``, shift
+     - scan_clk
+     - 4 ns
+     - 40% of 10 ns
+     - 4 ns
+
+Budgets
+-------
+
+Each budget below is the time left for the logic and wires of a path at SS as
+the timer sees them, with their 5% late derate, so their nominal delay may be
+about 5% less. As in section Gate enable budget, the budgets count from the
+mean leaf clock, and a register clocked later than the mean loses the
+difference. The cell figures come from the kit's Liberty views at SS (0.63 V,
+100 C), read at a 40 ps data edge, a 60 ps clock edge (the clock-path slew
+limit) and a 2.88 fF load. The clock figures are those of the clock report of
+run 021 at SS, which revision 2 keeps within 0.3 ps (run 023). The trunk
+reaches the regional gates at 85.4 ps to 87.0 ps, the mean leaf of each region
+follows its gate by 224.5 ps to 238.8 ps, and the insertion delay of revision 2
+is at most 334.4 ps on core_clk and 335.3 ps on cfg_clk. The SRAM view is
+characterized at the typical corner only, so the SRAM figures and the budgets
+built on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Term
+     - Value
+     - Source
+   * - clock-to-output
+     - 85 ps
+     - ``SDFHx1_ASAP7_75t_L`` (LVT sequential library, SS), CLK to QN, 81 ps
+       with the 5% derate. The SLVT cell ``SDFHx1_ASAP7_75t_SL`` takes 64 ps.
+   * - register setup
+     - 23 ps
+     - ``SDFHx1_ASAP7_75t_L``, D to CLK, worst of rise and fall. The SLVT cell
+       needs 19 ps.
+   * - gate enable setup
+     - 48 ps
+     - ``ICGx5_ASAP7_75t_SL``, the SLVT gate of drive 5 that section Clock
+       tree builds for every region, ENA at SS, 46.4 ps to 47.5 ps for data
+       edges of 40 ps to 80 ps at the 60 ps clock edge. An LVT gate needs
+       56 ps to 58 ps at that edge and would not fit the 52 ps of section
+       Gate enable budget, which was read at a 40 ps clock edge.
+   * - SRAM clock-to-output
+     - 240 ps
+     - ``fakeram_256x128``, clk to ``rd_out``, 218 ps at TT (0.7 V, 25 C),
+       with the 10% late derate that the constraints give the macro
+       (estimate)
+   * - SRAM setup
+     - 50 ps
+     - the same view, on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``. The
+       derate applies to the macro's delays and not to this check.
+   * - SRAM clock lead
+     - 27 ps, 62 ps
+     - each macro is clocked one buffer ahead of its region's registers
+       (section Clock tree), 27 ps to 62 ps ahead of their mean. A read
+       budget takes the smallest lead and a write budget the largest.
+   * - gate lead
+     - 239 ps
+     - regional gate to mean leaf, at most 238.8 ps
+   * - OCV in one region
+     - 24 ps
+     - 5% early and 5% late on the 239 ps below the regional gate
+   * - OCV from the root
+     - 34 ps
+     - 5% early and 5% late on the 335 ps insertion delay. The clock paths of
+       two regions part at the root, and the two trees of a crossing share no
+       path in the block.
+   * - spread between regions
+     - 20 ps
+     - the target between regional gates, which also covers the 13.7 ps
+       between the earliest and the latest mean leaf of the regions (311.3 ps
+       and 325.0 ps)
+   * - OCV at a port
+     - 17 ps
+     - 5% of the 335 ps insertion delay of the port register
+   * - OCV on the trunk
+     - 4 ps
+     - 5% of the 87.0 ps trunk
+
+The grade moves every budget that depends on a period. They are listed
+tightest first. The 1.1 GHz column applies the same terms to that part's
+periods and port budgets, so its gate rows differ from the plan figures of
+section Gate enable budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Path
+     - Budget
+     - 1.1 GHz
+     - Derivation
+   * - ``ing_valid`` pin to its regional gate
+     - 136 ps
+     - 178 ps
+     - 833 - 376 (input delay) - 239 (gate lead) - 48 (gate enable setup) - 30
+       (setup uncertainty) - 4 (OCV on the trunk)
+   * - register to a flit output pin
+     - 325 ps
+     - 367 ps
+     - 833 - 376 (output delay) - 30 - 85 (clock-to-output) - 17 (OCV at a
+       port)
+   * - flit input pin to its first register
+     - 387 ps
+     - 429 ps
+     - 833 - 376 (input delay) - 30 - 23 (setup) - 17
+   * - leaf flop to the regional gate of another region
+     - 390 ps
+     - 466 ps
+     - 833 - 239 - 48 - 30 - 85 - 21 (OCV, 5% late on the 335 ps of the launch
+       clock and 5% early on the trunk) - 20 (spread between regions)
+   * - leaf flop to its own regional gate
+     - 419 ps
+     - 495 ps
+     - 833 - 239 - 48 - 30 - 85 - 12 (OCV on the 239 ps below the gate)
+   * - SRAM read to a register (estimate)
+     - 543 ps
+     - 619 ps
+     - 833 - 30 - 240 (macro clock-to-output) - 23 - 24 (OCV in one region)
+       + 27 (smallest clock lead)
+   * - register to an SRAM input (estimate)
+     - 582 ps
+     - 658 ps
+     - 833 - 30 - 85 - 50 (macro setup) - 24 - 62 (largest clock lead)
+   * - register to register between regions on core_clk
+     - 641 ps
+     - 717 ps
+     - 833 - 30 - 85 - 23 - 34 (OCV from the root) - 20 (spread between
+       regions)
+   * - crossing between core_clk and cfg_clk
+     - 661 ps
+     - 737 ps
+     - 833 - 30 - 85 - 23 - 34 (OCV from the root)
+   * - register to register in one region on core_clk
+     - 671 ps
+     - 747 ps
+     - 833 - 30 - 85 - 23 - 24
+   * - register to an AXI4-Lite output pin
+     - 865 ps
+     - 956 ps
+     - 1,666 - 669 (output delay) - 30 - 85 - 17
+   * - AXI4-Lite input pin to its first register
+     - 927 ps
+     - 1,018 ps
+     - 1,666 - 669 (input delay) - 30 - 23 - 17
+   * - register to register on cfg_clk
+     - 1,504 ps
+     - 1,656 ps
+     - 1,666 - 30 - 85 - 23 - 24
+
+The ``ing_valid`` path stays the tightest in the block. It loses 42 ps, because
+the input delay falls by 34 ps while the period falls by 76 ps. Its enable is
+still one OR gate deep and its pins still sit at the point of the west edge
+nearest the root, and the grade keeps the gates and the tree, so it can gain
+only on the OR gate and its wires. The flit input budget also covers
+``egr_pause``, which reaches the load enable of its egress output register
+within the same 387 ps. The enables of the egress gates and of the matcher's
+gate take pending connections and requests from other regions, so those terms
+have the 390 ps of a gate in another region.
+
+Every crossbar stage and every matcher iteration starts in an ingress region
+and ends in the region of the matcher and crossbar, or the other way, so it
+must fit the 641 ps of a stage between regions. The crossbar stage from the
+input registers to the output registers includes the return of ``xi_taken``
+to the load enable of the 128-bit input register of its ingress port, so it
+crosses the band twice. The matcher runs one request-grant-accept iteration
+per cycle, from the requests registered in the ingress managers through grant
+and accept to the accept and connection registers, because the latency of
+section Uncontended latency counts three iterations in three cycles.
+
+core_clk and cfg_clk are edge-aligned, so a path from a core_clk register to a
+cfg_clk register, or back, is timed over one core period, from one edge to the
+next edge of the other clock. The register block's RX and TX counters take
+their event pulses straight into their enables, and in revision 2 into the
+value that a clear loads, so these paths have the 661 ps of a crossing. The
+discard events are sampled into registers first. The 32-bit counter adds, the
+sum over the eight ingress ports and the clear decode are cfg_clk paths with
+1,504 ps.
+
+Hold
+----
+
+Hold checks do not depend on the period, but threshold swaps and sizing
+change hold as well as setup, because a faster cell launches earlier. Two
+SLVT registers with no logic between them have up to about 7 ps less hold
+slack at FF than two LVT registers. Hold is therefore timed again at FF and SS
+after each repair step of the grade, and the grade's ECO swaps and sizes logic
+cells only, never a register, clock gate or clock buffer. Two kinds of path
+need hold delay at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path
+     - Hold need
+     - How the layout meets it
+   * - register to an SRAM input (estimate)
+     - 50 ps macro hold on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``,
+       and 10 ps hold uncertainty
+     - the macro's clock lead, at least 20.8 ps at FF against the mean leaf
+       of its region (clock report of run 021), and hold buffers ahead of the
+       macro pins, 1,200 on 752 inputs in revision 1 (run 021)
+   * - crossing between core_clk and cfg_clk
+     - the capture register's hold time, 10 ps hold uncertainty and 21 ps of
+       OCV at FF, 5% early and 5% late on the insertion delay of the two
+       trees (206.5 ps and 211.6 ps mean at FF, run 023), which share no path
+       in the block
+     - hold buffers where the launch register's clock-to-output and the
+       logic fall short. The launch registers stay LVT.
+
+An LVT register at FF with a 40 ps clock edge and a light load gives 32 ps
+of clock-to-output with the early derate. With the smallest lead, a register
+that drives a macro pin directly is then about 7 ps short of the 60 ps of
+macro hold and uncertainty, and more if it is clocked ahead of its region's
+mean. Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``,
+takes about 30 ps to 45 ps at SS out of the 582 ps from a register to an SRAM
+input. A crossing pair of LVT registers with no logic between them is a few
+picoseconds short at FF, so hold repair gives it the delay. An SLVT launch
+register would widen the gap, and the grade's ECO keeps every register as it
+is.
+
+What the grade keeps
+--------------------
+
+The grade keeps every other target of the 1.1 GHz part:
+
+* the clock tree targets of section Clock tree: trunk at most 150 ps, the
+  regional gates within 20 ps, insertion delay at most 380 ps and skew at most
+  60 ps on both clocks, and an edge of at most 60 ps at every clock-tree pin
+  at every corner
+* setup uncertainty of 30 ps, hold uncertainty of 10 ps and 5% OCV, with setup
+  at SS and hold at SS and FF
+* the outline, macro placement and pin edges of sections Floorplan, Macros
+  and Pins, a die area of at most 62,500 um2, and signals on M1 to M7
+* SLVT cells at most 32% of all cells, as in section Cell mix
+* idle power at most 15% of full load, and static IR drop at most 3% of each
+  rail with 4.4 mW for each SRAM macro (4 mW scaled with the clock), about
+  6.3 mA each and 101 mA for the 16
+* one flit every 16 cycles at each port each way, and at most 15 cycles from
+  first beat in to first beat out
+* scan shift at 100 MHz with its 4 ns budgets, and 400 ps from each reset pin
+  to the first stage of its synchronizer
+
+The closure of this grade aims at a hold margin of at least 5 ps at FF at
+every endpoint, the margin that the ECO stage keeps (section Clock tree), and
+at no more than 32% SLVT cells. The measured timing profile of revision 2's
+layout at this grade and its closure are given in the run records.
+
 
 Verification
 ============
