@@ -19,10 +19,21 @@ include model/model.mk
 include tools/sim.mk
 include scripts/checks.mk
 include flow/revision2.mk
+include flow/grade.mk
 
-# The hand-off is revision 2's layout
+# The hand-off is revision 2's layout, and the grade's in a folder of its own
 VIEWS_LAYOUT := $(REV2_DIR)
 include flow/views.mk
+
+# Write the grade's views by the same rules, with the grade's constraints
+.PHONY: grade-views
+grade-views:
+	$(MAKE) --no-print-directory views VIEWS_GRADE=1 VIEWS_DIR=$(BUILD)/views_$(GRADE) VIEWS_LAYOUT=$(GRADE_DIR) \
+	  SDC_FILE=$(GRADE_SDC) $(GRADE_BUILT)
+
+ifndef VIEWS_GRADE
+views: grade-views
+endif
 
 .PHONY: help ci check-function check-early check-floorplan check-route-cases own-checks own-cases own-check-cases signoff
 
@@ -32,10 +43,11 @@ help:
 	@echo "make synth|floorplan|pdn|scan|place|cts|route|gds   flow stages of revision 1"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make eco         revision 2, the functional ECO of the routed layout, to GDS"
-	@echo "make views       hand-off views of the revision 2 layout in build/views, each read back"
+	@echo "make grade       the 1.2 GHz grade, a timing ECO of revision 2's layout, to GDS"
+	@echo "make views       hand-off views of revision 2 in build/views and of the grade in build/views_1200, each read back"
 	@echo "make views-cases each read-back of the views on a bad view"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from a clean build, then sign-off (SIGNOFF_FLAGS=--release for a release)"
+	@echo "make signoff     every layout from a clean build, then the three sign-offs (SIGNOFF_FLAGS=--release for a release)"
 
 # Landing checks, each step a make target with its own log in $(CI_DIR). Steps run side by
 # side within CI_THREADS, each started once the step that it waits for has passed, in the order
@@ -49,8 +61,8 @@ CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addpre
   equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks $(addprefix case-,$(CLOCK_CASES)) check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
   own-check-cases
-CI_STEPS     = rev2-src $(CI_FLOW) $(CI_REV2_FLOW) check-function rev2-check-function $(CI_PLACED) $(CI_REV2_ROUTED) \
-  $(CI_ROUTED) rev2-formal rev2-formal-cases
+CI_STEPS     = rev2-src $(CI_FLOW) $(CI_REV2_FLOW) $(CI_GRADE_FLOW) check-function rev2-check-function $(CI_PLACED) \
+  $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases check-grades
 
 # Revision 2: the ECO through detailed routing, its function checks on the patched copy, the
 # frozen check, the proof and the own checks on the ECO layout
@@ -58,24 +70,32 @@ CI_REV2_FLOW   := rev2-finish
 CI_REV2_ROUTED := rev2-check-power rev2-check-frozen rev2-equiv-final rev2-check-scan rev2-check-xprop \
   rev2-check-clocks rev2-check-clock-slew rev2-check-mix rev2-check-route
 
+# The 1.2 GHz grade: its timing ECO through detailed routing, its early check, the frozen
+# check, the proof of its netlist and the own checks on its layout
+CI_GRADE_FLOW   := grade-finish
+CI_GRADE_ROUTED := grade-check-power grade-check-early grade-check-frozen grade-equiv-final grade-check-scan \
+  grade-check-xprop grade-check-clocks grade-check-clock-slew grade-check-mix grade-check-route grade-check-floorplan
+
 # Threads of each step, and the step that it waits for. The sign-off command runs four jobs
 # in check-function and three at a time in check-early.
 CI_ONE_THREAD = check-floorplan check-mix $(addprefix case-,$(filter mix_%,$(CHECK_CASES))) check-route \
   check-route-cases own-check-cases rev2-src rev2-check-mix rev2-check-route rev2-check-frozen rev2-formal \
-  rev2-formal-cases
+  rev2-formal-cases grade-check-mix grade-check-route grade-check-frozen grade-check-floorplan check-grades
 ci_threads = $(strip \
-  $(if $(filter $(CI_FLOW) $(CI_REV2_FLOW) equiv-final rev2-equiv-final $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
+  $(if $(filter $(CI_FLOW) $(CI_REV2_FLOW) $(CI_GRADE_FLOW) equiv-final rev2-equiv-final grade-equiv-final \
+    $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
   $(if $(filter check-function rev2-check-function,$(1)),4, \
-  $(if $(filter check-early,$(1)),3, \
+  $(if $(filter check-early grade-check-early,$(1)),3, \
   $(if $(filter $(CI_ONE_THREAD),$(1)),1,$(CHECK_THREADS))))))
 ci_after = $(strip $(if $(filter place rev2-check-function rev2-formal rev2-formal-cases,$(1)),rev2-src, \
   $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter rev1-final,$(1)),route, \
-  $(if $(filter $(CI_ROUTED) $(CI_REV2_FLOW),$(1)),rev1-final,$(if $(filter $(CI_REV2_ROUTED),$(1)),rev2-finish))))))
+  $(if $(filter $(CI_ROUTED) $(CI_REV2_FLOW),$(1)),rev1-final,$(if $(filter $(CI_REV2_ROUTED) $(CI_GRADE_FLOW),$(1)),rev2-finish, \
+  $(if $(filter $(CI_GRADE_ROUTED),$(1)),grade-finish)))))))
 
 # Run every landing check, and count them
 ci:
 	@mkdir -p $(CI_DIR)
-	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS) $(REV2_OWN_CHECKS) rev2_frozen:rev2-check-frozen" \
+	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS) $(REV2_OWN_CHECKS) $(GRADE_OWN_CHECKS) rev2_frozen:rev2-check-frozen g$(GRADE)_frozen:grade-check-frozen" \
 	  bash -c "$$CI_SCHEDULE" ci \
 	  $(foreach step,$(CI_STEPS),$(step):$(call ci_threads,$(step)):$(call ci_after,$(step)))
 
@@ -172,6 +192,20 @@ check-function:
 rev2-check-function: $(REV2_DIR)/design.json
 	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_function
 
+# See that each grade's constraints are what its periods and budgets give
+.PHONY: check-grades
+check-grades:
+	python3 scripts/make_sdc.py --check
+	@work=$(BUILD)/checks/grades_case; rm -rf $$work; mkdir -p $$work/scripts; \
+	cp -r constraints $$work/; cp scripts/make_sdc.py $$work/scripts/; \
+	sed -i 's/-max 376 $$flit_inputs/-max 377 $$flit_inputs/' $$work/constraints/func_1200.sdc; \
+	if cmp -s $$work/constraints/func_1200.sdc constraints/func_1200.sdc; then echo "case edited_budget: the edit changed nothing"; exit 1; fi; \
+	if python3 $$work/scripts/make_sdc.py --check > $$work/check.log 2>&1; then \
+	  echo "case edited_budget: FAIL, the check passed an edited budget"; exit 1; fi; \
+	grep -q "func_1200.sdc is not what the table and template give" $$work/check.log || \
+	  { echo "case edited_budget: FAIL, the check failed for another reason"; cat $$work/check.log; exit 1; }; \
+	echo "case edited_budget: PASS, the check failed as expected"
+
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
@@ -245,15 +279,16 @@ own-check-cases:
 	  echo "case unlisted_miss: FAIL, an unlisted miss was let through"; exit 1; fi
 	@echo "case unlisted_miss: PASS, the unlisted miss failed as expected"
 
-# Build both layouts to GDS, run the project's own checks on each, then the whole sign-off of
-# both configurations, which run even where an own check fails. The two sign-offs run one
-# after the other: side by side they ran out of the machine's 47 GB (release 1.2, run 024).
-signoff: $(BUILD)/flow/final.gds $(REV2_DIR)/final.gds
+# Build the three layouts to GDS, run the project's own checks on each, then the whole
+# sign-off of each configuration, which runs even where an own check fails. The sign-offs run
+# one after the other: two side by side ran out of the machine's 47 GB (release 1.2, run 024).
+signoff: $(BUILD)/flow/final.gds $(REV2_DIR)/final.gds $(GRADE_DIR)/final.gds $(GRADE_DIR)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory check-route own-checks || status=1; \
 	$(MAKE) --no-print-directory rev2-check-route rev2-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-check-route grade-own-checks || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	for config in $(CONFIG) $(REV2_CONFIG); do \
+	for config in $(CONFIG) $(REV2_CONFIG) $(GRADE_CONFIG); do \
 	  name=$$(basename $$config .toml); \
 	  echo "sign-off of $$config, log in $(BUILD)/signoff/$$name.log"; \
 	  signoff run $$config -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 || status=1; \

@@ -1421,6 +1421,43 @@ every endpoint, the margin that the ECO stage keeps (section Clock tree), and
 at no more than 32% SLVT cells. The measured timing profile of revision 2's
 layout at this grade and its closure are given in the run records.
 
+Timing ECO
+----------
+
+The grade is made as a timing ECO of revision 2's routed layout, because the
+profile of that layout at the grade's constraints fails only setup at SS, at
+397 ends and by at most 101 ps, and the cause of every failing class is the
+LVT logic on its paths (run 026). The ECO swaps the LVT logic cells on each
+path that misses a 5 ps margin at SS for their SLVT twins, which have the
+same footprint, pins and wires, and then repairs hold, slew and load. It
+moves, removes and rebuilds no cell, and it changes no register, clock gate,
+macro, clock tree cell, port or pin. The grade's sign-off holds that by a
+frozen table against revision 2's layout, with the logic kept but for sizes
+and buffers, and by these goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Goal
+     - Reason
+   * - cells resized
+     - 3,000
+     - about 1,500 LVT logic cells lie on the three worst paths of each
+       failing end of the profile, and the limit allows twice that
+   * - cells added
+     - 200
+     - hold and slew repair of the changed paths only, a few cells for each
+       of the 397 failing ends at most
+   * - cells removed, moved
+     - 0
+     - the placement of revision 2 is kept
+   * - nets rerouted
+     - 1,000
+     - the nets of the added and resized cells, and those that the router
+       moves to make way for them
+
 
 Verification
 ============
