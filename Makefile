@@ -192,19 +192,25 @@ check-function:
 rev2-check-function: $(REV2_DIR)/design.json
 	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/rev2_function
 
-# See that each grade's constraints are what its periods and budgets give
+# See that each grade's constraints are what its periods and budgets give, and that the
+# design description gives the 1.1 GHz periods, then see the check fail on an edited budget
+# and an edited period
 .PHONY: check-grades
 check-grades:
 	python3 scripts/make_sdc.py --check
-	@work=$(BUILD)/checks/grades_case; rm -rf $$work; mkdir -p $$work/scripts; \
-	cp -r constraints $$work/; cp scripts/make_sdc.py $$work/scripts/; \
-	sed -i 's/-max 376 $$flit_inputs/-max 377 $$flit_inputs/' $$work/constraints/func_1200.sdc; \
-	if cmp -s $$work/constraints/func_1200.sdc constraints/func_1200.sdc; then echo "case edited_budget: the edit changed nothing"; exit 1; fi; \
-	if python3 $$work/scripts/make_sdc.py --check > $$work/check.log 2>&1; then \
-	  echo "case edited_budget: FAIL, the check passed an edited budget"; exit 1; fi; \
-	grep -q "func_1200.sdc is not what the table and template give" $$work/check.log || \
-	  { echo "case edited_budget: FAIL, the check failed for another reason"; cat $$work/check.log; exit 1; }; \
-	echo "case edited_budget: PASS, the check failed as expected"
+	@for case in "edited_budget|constraints/func_1200.sdc|s/-max 376 \$$flit_inputs/-max 377 \$$flit_inputs/|func_1200.sdc is not what" \
+	  "edited_period|design.json|s/0.909/0.91/|design.json gives core_clk 0.91 ns"; do \
+	  IFS='|' read -r name file edit reason <<< "$$case"; \
+	  work=$(BUILD)/checks/grades_cases/$$name; rm -rf $$work; mkdir -p $$work/scripts; \
+	  cp -r constraints design.json $$work/; cp scripts/make_sdc.py $$work/scripts/; \
+	  sed -i "$$edit" $$work/$$file; \
+	  if cmp -s $$work/$$file $$file; then echo "case $$name: the edit changed nothing"; exit 1; fi; \
+	  if python3 $$work/scripts/make_sdc.py --check > $$work/check.log 2>&1; then \
+	    echo "case $$name: FAIL, the check passed a bad input"; exit 1; fi; \
+	  grep -qF "$$reason" $$work/check.log || \
+	    { echo "case $$name: FAIL, the check failed for another reason"; cat $$work/check.log; exit 1; }; \
+	  echo "case $$name: PASS, the check failed as expected"; \
+	done
 
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def

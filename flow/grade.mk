@@ -142,10 +142,14 @@ grade-check-frozen: $(GRADE_DIR)/final.def $(GRADE_DIR)/design.json
 .PHONY: grade-picture
 grade-picture: $(GRADE_DIR)/reports/grade.png
 
-# Check the grade's constraints on its repaired placement, before routing
+# Check the grade's constraints on its repaired placement, before routing, from a DEF
+# because the sign-off's tools cannot read the layout tool's database
+$(GRADE_DIR)/eco.def: $(GRADE_DIR)/eco.odb flow/write_def.tcl
+	DEF_ODB=$< DEF_OUT=$@ $(call layout_script,1,flow/write_def.tcl) > $(GRADE_DIR)/logs/eco_def.log 2>&1
+
 .PHONY: grade-check-early
-grade-check-early: $(GRADE_DIR)/eco.odb $(GRADE_DIR)/design.json
-	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/eco.odb --out $(BUILD)/signoff/g$(GRADE)_early
+grade-check-early: $(GRADE_DIR)/eco.def $(GRADE_DIR)/design.json
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/eco.def --out $(BUILD)/signoff/g$(GRADE)_early
 
 $(GRADE_DIR)/reports/grade.png: $(GRADE_DIR)/final.def flow/grade_picture.tcl
 	rm -f $@

@@ -87,6 +87,16 @@ def main():
                 stale += 1
             else:
                 print(f"make_sdc: {grade['sdc']} is up to date")
+            if "design" in grade:
+                clocks = {clock["port"]: clock for clock in json.loads((ROOT / grade["design"]).read_text())["clocks"]}
+                for port, key in (("core_clk", "core_clk_ps"), ("cfg_clk", "cfg_clk_ps")):
+                    want = grade[key] / 1000
+                    got = clocks.get(port, {})
+                    if got.get("period_ns") != want or got.get("target_ns") != want:
+                        print(f"make_sdc: {grade['design']} gives {port} {got.get('period_ns')} ns, not {want} ns")
+                        stale += 1
+                    else:
+                        print(f"make_sdc: {grade['design']} gives {port} {want} ns")
         sys.exit(1 if stale else 0)
 
     if args.period:
