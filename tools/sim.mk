@@ -3,7 +3,7 @@
 SIM_DIR     := $(BUILD)/tb
 SIM_TESTS   := workload latency idle pause ordering enables matcher reset_core reset_cfg reset_both axi pause_edge
 SIM_SEED    ?= 1
-SIM_PERIOD  ?= 0.909
+SIM_PERIOD  ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("constraints/grades.toml", "rb"))["grade"]["1100"]["core_clk_ps"] / 1000)')
 SIM_FLAGS   ?=
 TEST        ?= workload
 
