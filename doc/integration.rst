@@ -10,7 +10,9 @@ specified in Raisin-VOQ Interface. The hand-off is revision 2, release 1.2
 (commit ``2864a91``, run 024). Its outline, pins, clock tree and port timing
 are revision 1's, and the figures below come from the final layout of release
 1.1 (commit ``e89f175``, run 021) and from the views that ``make views`` wrote
-in that run, unless they name revision 2.
+in that run, unless they name revision 2. A 1.2 GHz grade of revision 2 is
+described in section Speed grade 1.2 GHz. It passed its sign-off on the main
+checkout (run 029) and is not yet part of a release.
 
 
 Revision 2
@@ -32,6 +34,92 @@ Revision 2:
 
 Software that never writes the counters sees no difference but the ``ID``
 value.
+
+
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade is revision 2 with faster logic. Its function, registers,
+``ID`` value, outline, pins, clock tree, scan chains and port order are
+revision 2's, so it takes the same place in the chip, and software cannot
+tell the two apart. It was made as a timing ECO of revision 2's routed
+layout, which swapped 1,628 logic cells to their SLVT twins in place and moved
+none (Raisin-VOQ Specification, section Speed grade 1.2 GHz, and run 027).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Clock
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - 1.2 GHz
+     - chip PLL, 833 ps
+   * - ``cfg_clk``
+     - 600 MHz
+     - same PLL, 1,666 ps, rising edges aligned with every second core_clk
+       edge
+   * - ``scan_clk``
+     - 100 MHz
+     - test controller, asynchronous to both, used in the shift mode only
+
+Each port budget keeps its share of the period, and counts from the mean
+clock arrival at the block's registers as at 1.1 GHz. The clock arrivals are
+those of revision 2 in section Clocks, because the grade keeps its tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 36
+
+   * - Mode
+     - Ports
+     - Clock
+     - Budget
+     - Notes
+   * - func
+     - ``ing_*``, ``egr_*``
+     - core_clk
+     - 376 ps
+     - outputs valid 457 ps after the edge
+   * - func
+     - ``s_axi_*``
+     - cfg_clk
+     - 669 ps
+     - outputs valid 997 ps after the edge
+   * - func
+     - ``scan_in``, ``scan_out``
+     - core_clk
+     - 376 ps
+     - carry no data in this mode
+   * - func, shift
+     - ``core_rst_n``, ``cfg_rst_n``
+     -
+     - 400 ps
+     - pin to the first synchronizer stage, no hold check
+   * - shift
+     - all ports
+     - scan_clk
+     - 4 ns
+     - as at 1.1 GHz
+
+The grade draws more power at the higher clock. Its sign-off (run 029), fed
+at the M9 straps as in section Power, gave 222.3 mW on the workload test at
+TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of 1.62% on
+VDD and 1.60% on VSS, so a chip limit of 3% leaves 1.38% and 1.40% for your
+grid. Both figures are estimates, because the SRAM has a typical view only.
+The standard cells draw 2.63 mW idle and 115.2 mW at full load at TT, a ratio
+of 2.28% (``make grade-check-power``). The worst setup path of the grade's
+sign-off, +13.7 ps at SS, runs from ``egr_pause[5]`` into its egress queue,
+and the ``ing_valid`` paths keep at least +10.7 ps in the flow's timing
+(run 027).
+
+``make views`` writes the grade's views into ``build/views_1200`` by the same
+rules and with the same files as revision 2's in section Hand-off views, from
+the grade's layout in ``build/g1200`` and with its constraints. The LEF is
+revision 2's byte for byte, the GDS differs only inside the outline, and the
+timing models, the netlists, the SPEF and the constraints are the grade's
+own.
 
 
 Outline and pins

@@ -16,13 +16,13 @@ while {[gets $file line] >= 0} {
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
   } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
-    dict set start $name $master
+    dict set start [string map {\\ ""} $name] $master
   }
 }
 close $file
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   if {[[$inst getMaster] isFiller]} {
     continue
   }
