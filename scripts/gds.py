@@ -47,6 +47,9 @@ empty = sorted({layout.cell(index).name for index in top.each_child_cell()
 for name in empty:
     print(f"Cell {name} has no layout in the kit and stays empty")
 
-# Write it
-layout.write(out_path)
+# Write it with no dates in the records, so that the same DEF always gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_path, save_options)
 print(f"Wrote {out_path}")
