@@ -263,7 +263,7 @@ are described in the document Protocol models.
        at SS out of the budget from a register to an SRAM input.
      - run 026, the profile of revision 2's layout at the grade's constraints,
        SS, TT and FF, both modes (hold at FF and SS at every endpoint, macro
-       pins included), and the grade's sign-off
+       pins included), and the grade's sign-off (run 029)
    * - G-2
      - The two trees share no path below the root, so hold at FF takes
        2 x 5% x about 204 ps = 20.4 ps of OCV. A crossing pair of LVT
@@ -274,7 +274,7 @@ are described in the document Protocol models.
        crossings are not swapped to SLVT, because the grade's ECO keeps every
        register as it is.
      - run 026, run 027 (hold at FF and SS after the ECO) and the grade's
-       sign-off
+       sign-off (run 029)
    * - G-3
      - The SRAM budgets took a 50 ps clock lead both ways, while run 021
        measured 27 ps to 62 ps. A read needs the smallest lead (565 ps becomes
@@ -284,7 +284,7 @@ are described in the document Protocol models.
        582 ps), and the SRAM figures are marked as estimates. The constraints'
        10% derate stays, and no SS/TT ratio of standard cells is applied,
        because sign-off times the macro with the same typical view and derate.
-     - run 026 and the grade's sign-off
+     - run 026 and the grade's sign-off (run 029)
    * - G-4
      - The section said that the hold margins are unchanged, but swapping both
        registers of a pair to SLVT cuts its hold slack by about 7.3 ps at FF.
@@ -304,7 +304,7 @@ are described in the document Protocol models.
        from another region 390 ps, and the crossbar and matcher stages are
        held to the 641 ps.
      - run 026 (timing with common-path pessimism removal) and the grade's
-       sign-off
+       sign-off (run 029)
    * - G-6
      - The requirements give 410 ps on the flit ports and 730 ps on
        AXI4-Lite. The grade's 376 ps and 669 ps give the block 34 ps and 61 ps
@@ -315,7 +315,7 @@ are described in the document Protocol models.
        inputs arriving at 45% of the period), and they are its sign-off limits.
        The section says that a part that must also meet the 1.1 GHz part's
        budgets at 1.2 GHz is not this grade.
-     - the grade's sign-off port budget check
+     - the grade's sign-off port budget check (run 029)
    * - G-7
      - A 100 ps trunk and 250 ps below the gates make 350 ps, while the OCV
        terms took an insertion delay of 340 ps.
@@ -324,7 +324,7 @@ are described in the document Protocol models.
        revision 2 keeps. The trunk is 85.4 ps to 87.0 ps, gate to mean leaf
        224.5 ps to 238.8 ps and insertion delay 334.4 ps, and the trunk OCV is
        4 ps, 5% of 87.0 ps.
-     - run 026 and the grade's sign-off (timing)
+     - run 026 and the grade's sign-off (timing, run 029)
    * - G-8
      - The gate setup of 52 ps was read at a 40 ps clock edge. At the 60 ps
        edge of the slew limit the LVT ICG cells need 56 ps to 58 ps.
@@ -332,4 +332,4 @@ are described in the document Protocol models.
      - The regional gates are the SLVT ICGx5 that section Clock tree builds,
        46.4 ps to 47.5 ps at the 60 ps edge, so the term is 48 ps and the two
        gate rows are recomputed with it. An LVT gate would not fit.
-     - run 026 and the grade's sign-off (timing)
+     - run 026 and the grade's sign-off (timing, run 029)

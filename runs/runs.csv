@@ -35,3 +35,5 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 027,2026-12-25,1.2 GHz grade: timing ECO on revision 2 (1628 LVT cells swapped to SLVT; 4 resized; 2 added; none moved),grade-finish,5.0,0,9.2,,0,19388,128528,69.7
 028,2026-12-25,revision 2 rebuilt with the ECO route kept out of the clock rule spacing (639b14a; DRT-9801 from 1 place to 0; 3520 cells added and 3044 removed; no clock wire moved),rev2-finish,25.4,0,9.2,,0,19388,128526,69.7
 029,2026-12-25,whole sign-off of the 1.2 GHz grade on fac8ba7 with --record: SIGNOFF PASS (29 checks; setup +13.7 ps at SS; hold +5.6 ps at FF),signoff,13.7,0,5.6,,0,19388,128528,69.7
+030,2026-12-25,CI alone on a clean clone of 6c2c336 (62 of 62 steps in 1978 s),grade-finish,5.0,0,9.2,,0,19388,128528,69.7
+031,2026-12-25,whole sign-off of revision 2 rebuilt with the router's keep-out on f893e10 with --record: SIGNOFF PASS (29 checks; setup +33.6 ps; hold +5.6 ps at FF),signoff,25.4,0,5.6,,0,19388,128526,69.7

@@ -48,11 +48,11 @@ raisin_voq_rev2,core_area_um2,60097.8
 raisin_voq_rev2,die_area_um2,62234.8
 raisin_voq_rev2,excepted_endpoints,8
 raisin_voq_rev2,exceptions,8
-raisin_voq_rev2,hold_slack_ns,0.006794
+raisin_voq_rev2,hold_slack_ns,0.005629
 raisin_voq_rev2,max_delays_ns,0.4
 raisin_voq_rev2,period_ns,0.909
-raisin_voq_rev2,power_mw,203.354
-raisin_voq_rev2,setup_slack_ns,0.033985
+raisin_voq_rev2,power_mw,203.352
+raisin_voq_rev2,setup_slack_ns,0.03361
 raisin_voq_rev2,synth_cells,105050
 raisin_voq_rev2,timed_endpoints,110148
 raisin_voq_rev2,wire_length_um,1.44203e+06

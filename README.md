@@ -7,18 +7,37 @@ they are linked into 24 VOQs by egress port and ordering class. An iterative
 round-robin matcher connects ingress to egress ports, and a registered 128-bit
 crossbar feeds eight egress queues built from flip-flops. The block is one flat
 level, `raisin_voq`, in ASAP7 at a 1.1 GHz core clock, with an AXI4-Lite
-register block on a 550 MHz configuration clock.
+register block on a 550 MHz configuration clock, and in a 1.2 GHz speed grade
+with a 600 MHz configuration clock.
 
 ![Routed layout with its clock nets](doc/images/routed.png)
 
-The hand-off is revision 2, release 1.2 (commit `2864a91`, run 024). Revision 2
-clears a counter on a write and reads `ID` as 0x52560002. It is made as a
+The hand-off is revision 2, release 1.2 (commit `2864a91`, run 024). Revision
+2 clears a counter on a write and reads `ID` as 0x52560002. It is made as a
 functional ECO of revision 1's routed layout: 3,519 cells added and 3,044
 removed in the register block's region, no cell moved, and no clock wire or
 pin changed (`doc/images/eco.png`). Revision 1 is release 1.1 (commit
 `e89f175`, run 021) and release 1.0 (commit `8cbd721`, run 018), and `make`
 still rebuilds its layout, on which the ECO runs. The picture shows revision
-1's final layout with its clock nets, which revision 2 keeps.
+1's final layout with its clock nets, which revision 2 and the grade keep.
+
+The 1.2 GHz grade is revision 2 at a core clock of 833 ps and a cfg clock of
+1,666 ps, with port budgets at the same share of the period (Raisin-VOQ
+Specification, section Speed grade 1.2 GHz). Revision 2's layout as it
+stands fails setup at SS at 397 ends by up to 100.8 ps, all on LVT logic, and
+closes at 885 ps (run 026). The grade is therefore a timing ECO of revision
+2's routed layout: 1,628 LVT logic cells swapped in place for their SLVT
+twins, 4 cells resized and 2 added for hold and slew, no cell moved and 12
+nets rerouted (run 027, `doc/images/grade.png`). Its whole sign-off on the
+main checkout gave SIGNOFF PASS (run 029). It is not yet released: release
+1.3, which signs off all three configurations in one fresh clone with one
+command, has not been run.
+
+Since release 1.2, the ECO router keeps its new wires outside the clock nets'
+non-default spacing (run 028). Revision 2's layout rebuilt with it differs
+from release 1.2's only in the routes of the ECO's nets and a few signal nets
+that made way for them, and in 18 new repair cells placed differently.
+Revision 1's final DEF and netlist rebuild byte for byte.
 
 In one fresh clone of commit `2864a91`, beside the locked limits, `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` built both layouts from synthesis
@@ -28,55 +47,59 @@ run beside it, was killed when the machine ran out of memory. It was run again
 alone in the same clone with the same command and gave SIGNOFF PASS with 30
 checks, the frozen check, the ECO goals, the lock and the record included.
 `make views` wrote and read back every view of revision 2. `make signoff` now
-runs the two sign-offs one after the other (commit `2ed8883`).
+runs the sign-offs one after the other.
 
 The figures below come from the release 1.2 run (`runs/024-release-1.2.rst`)
-for revision 2 and from run 021 for revision 1, unless the run column names
-another. A CI rehearsal on a clean clone of commit `2ed8883` with an empty
-home folder (run 025), run beside revision 2's sign-off, passed all 49 steps
-in 2,551 s (`runs/025-ci-revision-2.rst`).
+for revision 2, from the grade's sign-off (run 029) and own checks for the
+grade, and from run 021 for revision 1, unless the run column names another.
+A CI rehearsal alone on a clean clone of commit `6c2c336` with an empty home
+folder passed all 62 steps in 1,978 s, 178 s over the aim of 30 minutes
+(`runs/030-ci-grade.rst`).
 
 ## Targets and results
 
-| target | limit | revision 2 (release 1.2) | revision 1 (release 1.1) | run |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps | sign-off WNS +34.0 ps; flow +25.4 ps | sign-off +33.4 ps; flow +25.4 ps | 024, 021 |
-| cfg clock, setup at SS | 1,818 ps | flow WNS +54.0 ps (the copied discard adders) | flow +210.2 ps | 023, 021 |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +6.8 ps at FF (shift), +7.7 ps at FF (func), +17.1 ps at TT, +23.5 ps at SS | +6.8 ps, +7.2 ps, +17.1 ps, +23.8 ps | 024, 021 |
-| trunk, root to each regional gate | at most 150 ps | 85.4 to 87.0 ps at SS | the same | 023, clock report |
-| regional gates against each other | within 20 ps | 1.6 ps at SS | the same | 023, clock report |
-| regional gate to mean leaf (plan) | at most 250 ps | 224.5 to 238.8 ps at SS, 176.9 to 187.0 ps at TT | the same | 023, clock report |
-| insertion delay, core_clk and cfg_clk | at most 380 ps | 334.4 and 335.3 ps at SS, 258.6 and 261.0 ps at TT | 334.4 and 335.0 ps, 258.6 and 260.8 ps | 023, clock report |
-| skew, crossing registers included | at most 60 ps | 38.6 ps (core_clk) and 30.3 ps (cfg_clk) at SS | 38.4 and 34.1 ps | 023, clock report |
-| clock-path slew, every tree pin, both modes | at most 60 ps (specification), and 5 ps below it by design | 59.7 ps at SS, 55.5 ps at TT, 54.6 ps at FF; the 5 ps margin is not kept at SS and TT | the same | 023, 021, slew check |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns | as stated | port registers within 21.2 ps of the mean (limit 45.5 ps) | 21.0 ps | 024, 021 |
-| idle power over full-load power, standard cells | at most 15% | 2.30% (2.42 mW idle, 105.6 mW full load, TT) | 2.28% | 023, power check |
-| SLVT share of cells | at most 32% | 2.7% | 2.7% | 023, mix check |
-| outline aspect, starting utilization | at most 1.3, 63% | 1.04; 69.9% after the ECO; die 62,235 um2 against 62,500 | 1.04, 62.7% at the floorplan, 69.8% after routing | 023, 021 |
-| pin edges | west, east, south, north centre | unchanged (frozen pins and pin order) | held by the floorplan check | 024, 022 |
-| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | 024, 021 |
-| static IR drop per rail, 4 mW per SRAM | at most 3% | 1.48% on VDD, 1.47% on VSS | the same | 024, 021 |
-| power on test=workload, TT | reported | 203.4 mW | 203.3 mW | 024, 021 |
-| sustained rate | 16 cycles a flit | 16.00 (test=workload) | 16.00 | 024, 021 |
-| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 024, 021 |
-| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 105,050 synthesized, 128,524 routed | 105,590 and 128,050 | 024, 021 |
-| ECO cells added, removed and moved | 4,000, 4,000 and 0 (specification, section Revision 2 ECO) | 3,519 added, 3,044 removed, 0 moved, 0 resized |  | 024 |
-| ECO nets rerouted | at most 9,000 | 7,795 |  | 024 |
-| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 29 of 30 and 19 of 20 (3 and 1 others proved equivalent) | the same draw and result | 024, 021 |
-| RTL line and branch coverage | 90% | 100% of 683 lines and 281 branches | 100% of 671 lines and 277 branches | 024, 021 |
+| target | limit | revision 2 (release 1.2) | 1.2 GHz grade | revision 1 (release 1.1) | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +34.0 ps; flow +25.4 ps | sign-off +13.7 ps; flow +5.0 ps | sign-off +33.4 ps; flow +25.4 ps | 024, 029, 027, 021 |
+| cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +54.0 ps (the copied discard adders), +51.2 ps rebuilt with the router's keep-out | flow +36.9 ps | flow +210.2 ps | 023, 028, 027, 021 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +6.8 ps at FF (shift), +7.7 ps at FF (func), +17.1 ps at TT, +23.5 ps at SS | +5.6 ps, +7.8 ps, +17.1 ps, +24.3 ps | +6.8 ps, +7.2 ps, +17.1 ps, +23.8 ps | 024, 029, 021 |
+| trunk, root to each regional gate | at most 150 ps | 85.4 to 87.0 ps at SS | the same | the same | 023, clock report |
+| regional gates against each other | within 20 ps | 1.6 ps at SS | the same | the same | 023, clock report |
+| regional gate to mean leaf (plan) | at most 250 ps | 224.5 to 238.8 ps at SS, 176.9 to 187.0 ps at TT | the same | the same | 023, clock report |
+| insertion delay, core_clk and cfg_clk | at most 380 ps | 334.4 and 335.3 ps at SS, 258.6 and 261.0 ps at TT | 334.4 and 335.1 ps, 258.6 and 260.9 ps | 334.4 and 335.0 ps, 258.6 and 260.8 ps | 023, grade clock report |
+| skew, crossing registers included | at most 60 ps | 38.6 ps (core_clk) and 30.3 ps (cfg_clk) at SS | 38.5 and 32.2 ps | 38.4 and 34.1 ps | 023, clock report |
+| clock-path slew, every tree pin, both modes | at most 60 ps (specification), and 5 ps below it by design | 59.7 ps at SS, 55.5 ps at TT, 54.6 ps at FF; the 5 ps margin is not kept at SS and TT | the same | the same | 023, 021, slew check |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 21.2 ps of the mean (limit 45.5 ps) | 21.1 ps (limit 41.7 ps) | 21.0 ps | 024, 029, 021 |
+| idle power over full-load power, standard cells | at most 15% | 2.30% (2.42 mW idle, 105.6 mW full load, TT) | 2.28% (2.63 mW, 115.2 mW) | 2.28% | 023, power check |
+| SLVT share of cells | at most 32% | 2.7% | 3.9% | 2.7% | 023, mix check |
+| outline aspect, starting utilization | at most 1.3, 63% | 1.04; 69.9% after the ECO; die 62,235 um2 against 62,500 | the same | 1.04, 62.7% at the floorplan, 69.8% after routing | 023, 021 |
+| pin edges | west, east, south, north centre | unchanged (frozen pins and pin order) | unchanged (frozen) | held by the floorplan check | 024, 029, 022 |
+| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 024, 029, 021 |
+| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.48% on VDD, 1.47% on VSS | 1.62% and 1.60% | the same as revision 2 | 024, 029, 021 |
+| power on test=workload, TT | reported | 203.4 mW | 222.3 mW | 203.3 mW | 024, 029, 021 |
+| sustained rate | 16 cycles a flit | 16.00 (test=workload) | 16.00 | 16.00 | 024, 029, 021 |
+| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 024, 029, 021 |
+| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 105,050 synthesized, 128,524 routed | 105,050 and 128,528 | 105,590 and 128,050 | 024, 029, 021 |
+| ECO cells added, removed and moved | revision 2: 4,000, 4,000 and 0; grade: 200, 0 and 0, and 3,000 resized (specification) | 3,519 added, 3,044 removed, 0 moved, 0 resized | 2 added, 0 removed, 0 moved, 1,632 resized |  | 024, 029 |
+| ECO nets rerouted | revision 2: 9,000; grade: 1,000 | 7,795 | 12 |  | 024, 029 |
+| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 29 of 30 and 19 of 20 (3 and 1 others proved equivalent) | the same | the same draw and result | 024, 029, 021 |
+| RTL line and branch coverage | 90% | 100% of 683 lines and 281 branches | the same | 100% of 671 lines and 277 branches | 024, 029, 021 |
 
 Clock figures are the project's clock report (`make check-clocks`, and
-`make rev2-check-clocks` on the ECO layout), nominal arrivals on the routed
-parasitics at the slow, fast and typical corners. The trunk and gate figures
-of revision 2 are revision 1's. The hold buffers of revision 1 are 9,765,
-5,626 of them at the input ports (`make report-hold`), and the ECO adds 22.
+`make rev2-check-clocks` and `make grade-check-clocks` on the ECO layouts),
+nominal arrivals on the routed parasitics at the slow, fast and typical
+corners. The trunk and gate figures of revision 2 and the grade are revision
+1's, since both keep its tree. The hold buffers of revision 1 are 9,765,
+5,626 of them at the input ports (`make report-hold`), revision 2 adds 22 and
+the grade none.
 
 ## What is closed and what is open
 
 The RTL of revision 1 froze at commit `9b98f80`: `rtl/`, `tb/` and
 `design.json` have not changed since, and revision 2's changes to them are
 the patch `eco/revision2.patch`, which make applies to a copy under
-`build/rev2/src`.
+`build/rev2/src`. The 1.2 GHz grade has revision 2's RTL and bench, byte for
+byte.
 
 Closed in this version:
 
@@ -108,19 +131,39 @@ Closed in this version:
   clear (`make rev2-formal`).
 - Setup and hold met in both modes at both corners in the flow's own timing of
   both layouts, with no router rule violation.
-- The whole sign-off of both configurations in both modes at every corner,
+- The 1.2 GHz grade, specified before its layout work (Raisin-VOQ
+  Specification, section Speed grade 1.2 GHz), with every budget that the
+  period moves derived there and reviewed (findings G-1 to G-8 of Raisin-VOQ
+  Design Review). Its periods and port budgets stand once, in
+  `constraints/grades.toml`, from which `scripts/make_sdc.py` writes both
+  grades' functional constraints, and `make check-grades` holds the written
+  files and `design.json` to it. Revision 2's layout was profiled at the
+  grade's constraints at SS, TT and FF in both modes (run 026), and the grade
+  was closed by a scripted timing ECO on it with a checkpoint after each
+  stage (run 027). Its whole sign-off passed on the main checkout, with the
+  frozen table against revision 2's layout and the ECO goals (run 029), and
+  every own check passed on its layout. Its views are written and read back
+  by `make views`.
+- The ECO router's keep-out of the clock nets' non-default spacing, by a
+  procedure that both ECOs share (run 028): the rule check's one warning on
+  revision 2 fell to none, and a harder case of 548 rerouted nets went from
+  40 places to none.
+- The whole sign-off of revisions 1 and 2 in both modes at every corner,
   under the release bars in the one clone of release 1.2 (run 024), and of
   revision 2 on the main checkout, which wrote its record: timing, electrical,
   clocks, IR drop, power, DRC, LVS, equivalence, gate-level simulation,
   coverage, mutants and, for revision 2, the frozen parts and the ECO goals.
-- The landing checks (`make ci`) run both revisions' steps side by side within
-  the machine's threads, each after the stage that it reads. A clean-clone rehearsal is run 025.
-- The project's own checks on both final layouts: scan shift through all 16
+- The landing checks (`make ci`) run the steps of both revisions and the
+  grade side by side within the machine's threads, each after the stage that
+  it reads. A clean-clone rehearsal alone is run 030 (62 steps in
+  1,978 s).
+- The project's own checks on the three final layouts: scan shift through all 16
   chains, no unknown control output after reset in a four-state simulation,
   the idle-to-full-load power ratio, the cell mix and outline, the clock
   report at three corners and the clock-path slew at every tree pin at three
   corners in both modes, and the equivalence of each layout netlist with its
-  RTL. Each is seen to fail on the bad inputs in `tests/cases`.
+  RTL, and for the grade the floorplan and scan check. Each is seen to fail
+  on the bad inputs in `tests/cases`.
 - The hand-off views of revision 2 (`make views`): GDS, LEF, Liberty at SS, TT
   and FF, netlists with and without supplies, SPEF and both modes' SDC, each
   read back and compared with the RTL ports.
@@ -129,6 +172,21 @@ Open, listed in `signoff/pending`: nothing.
 
 Open, and not measured by a check:
 
+- Release 1.3 has not been made. The grade's sign-off (run 029) and that of
+  revision 2 rebuilt with the router's keep-out (run 031) passed on the main
+  checkout, but without the release bars, and `make signoff` has not yet run
+  whole in one command with three configurations. Its time below is an
+  estimate.
+- The grade keeps revision 2's clock tree, so its clock slew has no 5 ps
+  design margin at SS and TT either (item below). A new implementation would
+  build the tree anew, but the profile gave no class that the timing ECO
+  could not close (run 026).
+- Hold at FF is +5.6 ps in the sign-off of the grade and of the rebuilt
+  revision 2 (runs 029 and 031), on the input port path that gave +6.8 ps in
+  release 1.2. It stays above the ECO stage's 5 ps. The change came with the
+  router's keep-out, which moved more signal nets, and likely shifted the
+  register nearest the mean clock arrival from which the input delay counts,
+  but release 1.2's report was not kept to show it.
 - The clock tree keeps 0.3 ps below the 60 ps slew limit at SS and 4.5 ps at
   TT, against the 5 ps design margin of the specification: two pins read above
   55 ps at SS, the input of a middle buffer 95 um from its tap and a leaf 62 um
@@ -146,11 +204,15 @@ Open, and not measured by a check:
   (`runs/020-input-hold-and-tree-slew.rst`).
 - The router moves routed signal nets to make way for an ECO's new wires. In
   revision 2, 107 nets of revision 1 kept their pins but were rerouted, since
-  holding every unchanged net left three new pins without a way in. They are
-  counted among the 7,795 rerouted nets.
+  holding every unchanged net left three new pins without a way in, and 143
+  with the keep-out of the clock rule spacing, which is stricter at the
+  corners of its shapes than the rule (run 028). They are counted among the
+  rerouted nets.
 - The copied discard adders of revision 2 come from a synthesis without the
   layout's repairs, so the cfg_clk setup slack at SS fell from +210.2 ps to
-  +54.0 ps in the flow. The core clock binds, as in revision 1.
+  +54.0 ps in the flow. The core clock binds, as in revision 1. At 1.2 GHz
+  these adders were the worst paths of the profile (-100.8 ps), and the
+  grade's swaps left them +36.9 ps.
 - The planned size is corrected to about 106,000 synthesized cells with the
   16 macros (105,606 at the smallest queue depth), because no depth reaches the
   plan's 85,000 placed cells. The specification's section Sizing gives the
@@ -161,7 +223,7 @@ Open, and not measured by a check:
 - The power grid adds M7 straps to join M6 and M8, an addition to the
   planned grid that the specification's section Power grid gives.
 - Three mutants of the sign-off draws are not caught by the testbench, the
-  same in both revisions. The reset of the class field of an ingress crossbar
+  same in both revisions and the grade. The reset of the class field of an ingress crossbar
   input register (`ingress_reader.sv`, `xi_class`) cannot reach a port,
   because the crossbar reads that field only when it takes a beat, and the
   register's valid bit rises only at an edge that loads the field too.
@@ -189,40 +251,49 @@ listed in `tools/README.rst`.
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's
-sign-off, configured in `signoff/raisin_voq.toml` for revision 1 and
-`signoff/raisin_voq_rev2.toml` for revision 2), OpenROAD, Yosys, KLayout,
+sign-off, configured in `signoff/raisin_voq.toml` for revision 1,
+`signoff/raisin_voq_rev2.toml` for revision 2 and
+`signoff/raisin_voq_1200.toml` for the 1.2 GHz grade), OpenROAD, Yosys, KLayout,
 Verilator, SymbiYosys with z3, `rumur` for the protocol models, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run` side by side within the machine's threads (`CI_THREADS`), each logged in `build/ci`: lock, design, bench, coverage and mutants of both revisions; the flow at full size through the timing repair stage and the revision 2 ECO; early sign-off on the placed design; the floorplan check; the routed timing and rule check of both layouts; the frozen check of the ECO; the project's own checks on both layouts, the bad inputs of revision 1's and the counter proof with its bad inputs |
+| `make ci` | the landing checks, run by `.ci/run` side by side within the machine's threads (`CI_THREADS`), each logged in `build/ci`: lock, design, bench, coverage and mutants of both revisions; the flow at full size through the timing repair stage, the revision 2 ECO and the grade's timing ECO; early sign-off on the placed design and on the grade's repaired placement; the floorplan check; the routed timing and rule check of the three layouts; the frozen check of both ECOs; the project's own checks on the three layouts, the bad inputs of revision 1's, the counter proof with its bad inputs and the check of the generated constraints |
 | `make sim TEST=workload` | one testbench run of revision 1 in the four-state simulator (`make sim-verilator` runs all twelve) |
 | `make synth floorplan pdn scan place cts route rev1-final gds` | the flow stages of revision 1, each from the previous checkpoint in `build/flow` |
 | `make eco` | revision 2: the patched copy, its synthesis and the ECO on revision 1's layout to GDS, in `build/rev2` |
-| `make own-checks`, `make rev2-own-checks` | the project's own checks on each final layout, weighed against `signoff/pending` |
+| `make grade` | the 1.2 GHz grade: the timing ECO on revision 2's layout to GDS, in `build/g1200` |
+| `make grade-profile`, `make grade-period PERIOD=880` | revision 2's layout timed at the grade's constraints at SS, TT and FF, or at SS at another core period, with no repair (`PROFILE_LAYOUT=build/g1200` profiles the grade) |
+| `make own-checks`, `make rev2-own-checks`, `make grade-own-checks` | the project's own checks on each final layout, weighed against `signoff/pending` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | both layouts to GDS in `build/` (from scratch in a fresh clone), the routed timing check and the own checks of each, then the whole sign-off of both configurations, one after the other (`SIGNOFF_FLAGS=--release` for a release) |
-| `make views` | the hand-off views of revision 2 into `build/views`, each read back (`make views-cases` for the bad views) |
+| `make signoff` | the three layouts to GDS in `build/` (from scratch in a fresh clone), the routed timing check and the own checks of each, then the whole sign-off of the three configurations, one after the other (`SIGNOFF_FLAGS=--release` for a release) |
+| `make views` | the hand-off views of revision 2 into `build/views` and of the grade into `build/views_1200`, each read back (`make views-cases` for the bad views) |
+| `make check-grades` | holds the generated constraints and `design.json` to `constraints/grades.toml`, and sees the check fail on an edited budget and period |
 | `make rev2-except` | writes the cells that the ECO removes into `signoff/raisin_voq_rev2.removed.toml`, the frozen placement's exceptions |
 | `make report-hold` | the hold buffers of revision 1's final layout by path class |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results kept between checkouts. A whole sign-off run
-takes about 80 minutes with 4 jobs and needs up to 36 GB, and two side by
-side ran out of the machine's 47 GB, so `make signoff` runs them in turn.
+takes 70 to 100 minutes with 4 jobs and needs up to 36 GB, and two side by
+side ran out of the machine's 47 GB, so `make signoff` runs them in turn. In
+a fresh clone with eight threads, `make signoff` should take about six hours:
+about half an hour for the three layouts, an hour for the own checks of all
+three, and 74, 101 and 69 minutes for the sign-offs of revision 1, revision 2
+and the grade (runs 018, 024 and 029). It has not yet been run whole with
+the grade.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, the clocking and the
-  revision 2 ECO.
+- `doc/spec.rst`: the specification, with the floorplan, the clocking, the
+  revision 2 ECO and the 1.2 GHz grade.
 - `doc/interface.rst`: ports and registers, complete enough to verify from,
   with revision 2.
 - `doc/models.rst`: the protocol models.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: notes for chip integration, and what revision 2
-  changes for software.
+- `doc/integration.rst`: notes for chip integration, what revision 2 changes
+  for software, and the grade's clocks, port budgets, power and views.
 - `runs/`: the table of runs, a record of each run that decided something, and
-  `runs/signoff.csv`, the sign-off record of both configurations.
+  `runs/signoff.csv`, the sign-off record of the three configurations.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
