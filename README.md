@@ -37,7 +37,11 @@ Since release 1.2, the ECO router keeps its new wires outside the clock nets'
 non-default spacing (run 028). Revision 2's layout rebuilt with it differs
 from release 1.2's only in the routes of the ECO's nets and a few signal nets
 that made way for them, and in 18 new repair cells placed differently.
-Revision 1's final DEF and netlist rebuild byte for byte.
+Revision 1's final DEF and netlist rebuild byte for byte, and the GDS merge
+now writes no dates, so that the GDS does too. The rebuilt revision 2 passed
+its whole sign-off again on the main checkout at commit `f893e10` (SIGNOFF
+PASS, run 031), and the grade's sign-off ran at commit `fac8ba7`, whose
+layouts are the same (run 029).
 
 In one fresh clone of commit `2864a91`, beside the locked limits, `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` built both layouts from synthesis
