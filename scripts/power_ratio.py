@@ -2,6 +2,7 @@
 # Idle to full-load power ratio of a layout
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -166,7 +167,7 @@ def record_activity(options, template, files, folder, plusargs, printed, marker,
     if os.path.exists(activity):
         os.remove(activity)
     recording = options.activity.format(activity=activity, scope=f"{BENCH_TOP}.{DUT_INSTANCE}", start=start_ps,
-                                        stop=stop_ps, threads=options.threads, seed=options.seed)
+                                        stop=stop_ps, threads=options.run_threads, seed=options.seed)
     status, lines, log = layout_sim.simulate(template, files, BENCH_TOP, folder, plusargs + [recording],
                                              options.timeout)
     again = bench_lines(lines)
@@ -188,7 +189,7 @@ def record_activity(options, template, files, folder, plusargs, printed, marker,
 def run_setup(options, name, test):
     """Folder, plusargs and simulator command of one run."""
     plusargs = [f"+test={test}", f"+period_ns={options.period}", *PRIME]
-    template = options.simulate.replace("{threads}", str(options.threads)).replace("{seed}", str(options.seed))
+    template = options.simulate.replace("{threads}", str(options.run_threads)).replace("{seed}", str(options.seed))
     return os.path.join(options.work, name), plusargs, template
 
 
@@ -293,7 +294,7 @@ def report_power(options, name, activity, copies):
     for key in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
         if not environment.get(key):
             raise CheckError(f"{key} is not set")
-    command = options.analyze.format(script=REPORT_SCRIPT, threads=options.threads)
+    command = options.analyze.format(script=REPORT_SCRIPT, threads=options.run_threads)
     log = os.path.join(folder, "power.log")
     with open(log, "w") as out:
         result = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT, env=environment)
@@ -355,6 +356,58 @@ def judge_report(name, report):
     return standard, annotated, pins
 
 
+def measure(options, name, test, files, instances, registers, copies, edit):
+    """Simulate one run, check its activity and report its standard-cell power. Returns the run's
+    name, its power in watts and its window."""
+    clock = layout_sim.Stopwatch("check-power")
+    if options.short:
+        activity, start_ps, duration_ps = simulate_short(options, name, test, files)
+        clock.lap(f"{name}: ran test={test} twice, short for a bad case, the first run until its window "
+                  f"opened at {start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
+                  f"there ({duration_ps / 1000 / options.period:.0f} cycles)")
+    else:
+        activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps = \
+            simulate_window(options, name, test, files, instances, registers)
+        clock.lap(f"{name}: ran test={test} three times, every one of {len(registers)} registers known "
+                  f"{known_ps / 1000:.1f} ns into the run (last {last}), the bench's window opens at "
+                  f"{bench_start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
+                  f"{start_ps / 1000:.1f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
+    if edit:
+        activity = edit_activity(activity, edit)
+        clock.lap(f"{name}: edited the activity with {edit}")
+
+    # Refuse unknowns that may hide idle switching. Unknowns at full load only lower the
+    # full figure, which makes the ratio worse, so they are counted and passed.
+    entries, unknown, seen = read_activity(activity, instances)
+    hiding = hiding_cells(seen, instances)
+    clock.lap(f"{name}: {unknown} of {entries} pins and nets unknown for a time, {len(hiding)} cells "
+              f"with an unknown output while an input switches")
+    if name == "idle" and hiding:
+        raise CheckError(f"{len(hiding)} cells of the idle run have an unknown output while an input "
+                         f"switches, so their activity is not known (first {hiding[0]})")
+
+    # Report the standard-cell power
+    report = report_power(options, name, activity, copies)
+    standard, annotated, pins = judge_report(name, report)
+    totals = report["totals"]
+    clock.lap(f"{name}: standard cells {standard * 1e3:.3f} mW (sequential "
+              f"{totals['Sequential'] * 1e3:.3f}, combinational {totals['Combinational'] * 1e3:.3f}, "
+              f"clock {totals['Clock'] * 1e3:.3f}), {report['macros']} macros "
+              f"{totals['Macro'] * 1e3:.3f} mW left out, activity on {annotated} of {pins} pins, "
+              f"{report['bare_nets']} of {report['nets']} nets without parasitics")
+
+    # Refuse any register unknown inside the window. This comes after the report, so that a file
+    # whose names match no pin fails on its annotation.
+    late = {register: time for register, time in register_unknowns(seen, instances, registers,
+                                                                    activity).items() if time > 0}
+    if late:
+        first = min(late)
+        raise CheckError(f"{len(late)} registers of the {name} run are unknown inside its window "
+                         f"(first {first}, for {late[first] / 1000:.1f} ns)")
+    clock.lap(f"{name}: no register unknown inside the window")
+    return name, standard, f"{duration_ps / 1000 / options.period:.0f} cycles from {start_ps / 1000:.1f} ns"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -371,7 +424,7 @@ def main():
     parser.add_argument("--activity", required=True, help="options with {activity}, {scope}, {start}, {stop} in ps")
     parser.add_argument("--analyze", required=True, help="command with {script} and {threads}")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="cores for the check in all, shared by its runs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--idle-edit", help="sed script applied to the idle activity")
@@ -382,6 +435,13 @@ def main():
     parser.add_argument("--only", choices=[name for name, _ in RUNS], help="bad cases only: this run alone")
     options = parser.parse_args()
     clock = layout_sim.Stopwatch("check-power")
+
+    # The idle and full-load runs go side by side. The simulator keeps about two cores busy at one
+    # thread and ran no faster at four on revision 1's layout netlist (test=idle took 33 s at one and
+    # at four threads, 36 s at two, and its activity file was the same to the byte at one and four),
+    # so each run takes a share of the threads.
+    runs = 1 if options.only else len(RUNS)
+    options.run_threads = max(1, options.threads // (2 * runs))
 
     try:
         # Take the layout and model its cells
@@ -395,60 +455,24 @@ def main():
         bench = [path for path in options.bench if path not in options.macro_model]
         files = [models] + options.macro_model + [copies["netlist"]] + bench
 
-        # Simulate and report each run
-        results = {}
-        windows = {}
+        # Simulate and report the runs side by side, each in a thread of its own. Each run's lines
+        # carry its name, and a failed run's reason is given in the order of RUNS.
         edits = {"idle": options.idle_edit, "full": options.full_edit}
-        for name, test in RUNS:
-            if options.only and name != options.only:
-                continue
-            if options.short:
-                activity, start_ps, duration_ps = simulate_short(options, name, test, files)
-                clock.lap(f"{name}: ran test={test} twice, short for a bad case, the first run until its window "
-                          f"opened at {start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
-                          f"there ({duration_ps / 1000 / options.period:.0f} cycles)")
-            else:
-                activity, start_ps, stop_ps, duration_ps, known_ps, last, bench_start_ps = \
-                    simulate_window(options, name, test, files, instances, registers)
-                clock.lap(f"{name}: ran test={test} three times, every one of {len(registers)} registers known "
-                          f"{known_ps / 1000:.1f} ns into the run (last {last}), the bench's window opens at "
-                          f"{bench_start_ps / 1000:.1f} ns, activity over {duration_ps / 1000:.1f} ns from "
-                          f"{start_ps / 1000:.1f} ns ({duration_ps / 1000 / options.period:.0f} cycles)")
-            if edits[name]:
-                activity = edit_activity(activity, edits[name])
-                clock.lap(f"{name}: edited the activity with {edits[name]}")
-
-            # Refuse unknowns that may hide idle switching. Unknowns at full load only lower the
-            # full figure, which makes the ratio worse, so they are counted and passed.
-            entries, unknown, seen = read_activity(activity, instances)
-            hiding = hiding_cells(seen, instances)
-            clock.lap(f"{name}: {unknown} of {entries} pins and nets unknown for a time, {len(hiding)} cells "
-                      f"with an unknown output while an input switches")
-            if name == "idle" and hiding:
-                raise CheckError(f"{len(hiding)} cells of the idle run have an unknown output while an input "
-                                 f"switches, so their activity is not known (first {hiding[0]})")
-
-            # Report the standard-cell power
-            report = report_power(options, name, activity, copies)
-            standard, annotated, pins = judge_report(name, report)
-            totals = report["totals"]
-            clock.lap(f"{name}: standard cells {standard * 1e3:.3f} mW (sequential "
-                      f"{totals['Sequential'] * 1e3:.3f}, combinational {totals['Combinational'] * 1e3:.3f}, "
-                      f"clock {totals['Clock'] * 1e3:.3f}), {report['macros']} macros "
-                      f"{totals['Macro'] * 1e3:.3f} mW left out, activity on {annotated} of {pins} pins, "
-                      f"{report['bare_nets']} of {report['nets']} nets without parasitics")
-
-            # Refuse any register unknown inside the window. This comes after the report, so that a file
-            # whose names match no pin fails on its annotation.
-            late = {register: time for register, time in register_unknowns(seen, instances, registers,
-                                                                            activity).items() if time > 0}
-            if late:
-                first = min(late)
-                raise CheckError(f"{len(late)} registers of the {name} run are unknown inside its window "
-                                 f"(first {first}, for {late[first] / 1000:.1f} ns)")
-            clock.lap(f"{name}: no register unknown inside the window")
-            results[name] = standard
-            windows[name] = f"{duration_ps / 1000 / options.period:.0f} cycles from {start_ps / 1000:.1f} ns"
+        chosen = [(name, test) for name, test in RUNS if not options.only or name == options.only]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(chosen)) as pool:
+            futures = [pool.submit(measure, options, name, test, files, instances, registers, copies, edits[name])
+                       for name, test in chosen]
+            outcomes = []
+            for future in futures:
+                try:
+                    outcomes.append(future.result())
+                except (CheckError, ValueError, OSError) as problem:
+                    outcomes.append(problem)
+        for outcome in outcomes:
+            if isinstance(outcome, Exception):
+                raise outcome
+        results = {name: standard for name, standard, _ in outcomes}
+        windows = {name: window for name, _, window in outcomes}
     except (CheckError, ValueError, OSError) as problem:
         print(f"check-power: FAIL, {problem} ({clock.total():.0f} s)")
         return 1
