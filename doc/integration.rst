@@ -6,13 +6,15 @@ Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
 245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
-specified in Raisin-VOQ Interface. The hand-off is revision 2, release 1.2
-(commit ``2864a91``, run 024). Its outline, pins, clock tree and port timing
-are revision 1's, and the figures below come from the final layout of release
-1.1 (commit ``e89f175``, run 021) and from the views that ``make views`` wrote
-in that run, unless they name revision 2. A 1.2 GHz grade of revision 2 is
-described in section Speed grade 1.2 GHz. It passed its sign-off on the main
-checkout (run 029) and is not yet part of a release.
+specified in Raisin-VOQ Interface. The hand-off is release 1.3 (commit
+``b6ac552``, run 032): revision 2 at 1.1 GHz and its 1.2 GHz grade, described
+in section Speed grade 1.2 GHz, both signed off under the release bars in one
+fresh clone. Revision 2's outline, pins, clock tree and port timing are
+revision 1's, and the figures below come from the final layout of release 1.1
+(commit ``e89f175``, run 021) and from the views that ``make views`` wrote in
+that run, unless they name revision 2 or the grade. Release 1.3's revision 2
+differs from release 1.2's (commit ``2864a91``, run 024) only in the routes
+of the ECO's nets and of signal nets that made way for them (run 028).
 
 
 Revision 2
@@ -103,7 +105,8 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 029), fed
+The grade draws more power at the higher clock. Its sign-off (run 029, and
+the same figures in release 1.3, run 032), fed
 at the M9 straps as in section Power, gave 222.3 mW on the workload test at
 TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of 1.62% on
 VDD and 1.60% on VSS, so a chip limit of 3% leaves 1.38% and 1.40% for your
@@ -491,7 +494,7 @@ Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
 a view edited by a case in ``tests/cases``. On the revision 2 layout of the
-release 1.2 run every read-back passed, with the figures below.
+release 1.3 run (run 032) every read-back passed, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +517,11 @@ release 1.2 run every read-back passed, with the figures below.
      - timer (``read_spef``)
      - every driver with a load annotated. In functional mode the worst setup
        is +25.4 ps at SS, +146.7 ps at TT and +200.0 ps at FF, and the worst
-       hold +26.4 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
+       hold +26.6 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
    * - SDC
      - timer (``read_sdc``), at SS
      - every RTL port named in both modes. The shift mode's worst setup is
-       +274.0 ps and its worst hold +23.4 ps.
+       +274.0 ps and its worst hold +23.6 ps.
    * - GDS
      - KLayout
      - one top cell of the LEF's size, and 2,317 pin labels that match the

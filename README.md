@@ -12,14 +12,17 @@ with a 600 MHz configuration clock.
 
 ![Routed layout with its clock nets](doc/images/routed.png)
 
-The hand-off is revision 2, release 1.2 (commit `2864a91`, run 024). Revision
-2 clears a counter on a write and reads `ID` as 0x52560002. It is made as a
-functional ECO of revision 1's routed layout: 3,519 cells added and 3,044
-removed in the register block's region, no cell moved, and no clock wire or
-pin changed (`doc/images/eco.png`). Revision 1 is release 1.1 (commit
-`e89f175`, run 021) and release 1.0 (commit `8cbd721`, run 018), and `make`
-still rebuilds its layout, on which the ECO runs. The picture shows revision
-1's final layout with its clock nets, which revision 2 and the grade keep.
+The hand-off is release 1.3 (commit `b6ac552`, run 032): revision 2 at
+1.1 GHz and its 1.2 GHz grade, both signed off under the release bars in one
+fresh clone by one command. Revision 2 clears a counter on a write and reads
+`ID` as 0x52560002. It is made as a functional ECO of revision 1's routed
+layout: 3,520 cells added and 3,044 removed in the register block's region,
+no cell moved, and no clock wire or pin changed (`doc/images/eco.png`).
+Revision 1 is release 1.1 (commit `e89f175`, run 021) and release 1.0
+(commit `8cbd721`, run 018), and `make` still rebuilds its layout byte for
+byte, on which the ECO runs. Release 1.2 (commit `2864a91`, run 024) was
+revision 2 before the router's keep-out below. The picture shows revision 1's
+final layout with its clock nets, which revision 2 and the grade keep.
 
 The 1.2 GHz grade is revision 2 at a core clock of 833 ps and a cfg clock of
 1,666 ps, with port budgets at the same share of the period (Raisin-VOQ
@@ -28,66 +31,60 @@ stands fails setup at SS at 397 ends by up to 100.8 ps, all on LVT logic, and
 closes at 885 ps (run 026). The grade is therefore a timing ECO of revision
 2's routed layout: 1,628 LVT logic cells swapped in place for their SLVT
 twins, 4 cells resized and 2 added for hold and slew, no cell moved and 12
-nets rerouted (run 027, `doc/images/grade.png`). Its whole sign-off on the
-main checkout gave SIGNOFF PASS (run 029). It is not yet released: release
-1.3, which signs off all three configurations in one fresh clone with one
-command, has not been run.
+nets rerouted (run 027, `doc/images/grade.png`).
 
 Since release 1.2, the ECO router keeps its new wires outside the clock nets'
 non-default spacing (run 028). Revision 2's layout rebuilt with it differs
 from release 1.2's only in the routes of the ECO's nets and a few signal nets
 that made way for them, and in 18 new repair cells placed differently.
 Revision 1's final DEF and netlist rebuild byte for byte, and the GDS merge
-now writes no dates, so that the GDS does too. The rebuilt revision 2 passed
-its whole sign-off again on the main checkout at commit `f893e10` (SIGNOFF
-PASS, run 031), and the grade's sign-off ran at commit `fac8ba7`, whose
-layouts are the same (run 029).
+now writes no dates, so that the GDS does too.
 
-In one fresh clone of commit `2864a91`, beside the locked limits, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` built both layouts from synthesis
-to GDS, ran every own check on both, and passed revision 1's whole sign-off
-under the release bars (SIGNOFF PASS, lock included). Revision 2's sign-off,
-run beside it, was killed when the machine ran out of memory. It was run again
-alone in the same clone with the same command and gave SIGNOFF PASS with 30
-checks, the frozen check, the ECO goals, the lock and the record included.
-`make views` wrote and read back every view of revision 2. `make signoff` now
-runs the sign-offs one after the other.
+In one fresh clone of commit `b6ac552`, beside the locked limits, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` built the three layouts from
+synthesis to GDS, ran every own check on each, and passed the three whole
+sign-offs one after the other under the release bars, the lock and the
+record check included: SIGNOFF PASS for revision 1 (29 checks), revision 2
+(30) and the grade (30). It exited with status 0 after 4 h 41 min.
+`make views` then wrote and read back every view of revision 2 and the grade.
+The clone's final DEF and GDS of the three layouts equal the main checkout's
+byte for byte.
 
-The figures below come from the release 1.2 run (`runs/024-release-1.2.rst`)
-for revision 2, from the grade's sign-off (run 029) and own checks for the
-grade, and from run 021 for revision 1, unless the run column names another.
-A CI rehearsal alone on a clean clone of commit `6c2c336` with an empty home
-folder passed all 62 steps in 1,978 s, 178 s over the aim of 30 minutes
-(`runs/030-ci-grade.rst`).
+The figures below come from the release 1.3 run (`runs/032-release-1.3.rst`)
+for all three configurations, and from the own checks of the main checkout
+(runs 021, 023 and 027, the same layouts) where the run column names no
+sign-off run. A CI rehearsal alone on a clean clone of
+commit `6c2c336` with an empty home folder passed all 62 steps in 1,978 s,
+178 s over the aim of 30 minutes (`runs/030-ci-grade.rst`).
 
 ## Targets and results
 
-| target | limit | revision 2 (release 1.2) | 1.2 GHz grade | revision 1 (release 1.1) | run |
+| target | limit | revision 2 (release 1.3) | 1.2 GHz grade (release 1.3) | revision 1 (releases 1.1 and 1.3) | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +34.0 ps; flow +25.4 ps | sign-off +13.7 ps; flow +5.0 ps | sign-off +33.4 ps; flow +25.4 ps | 024, 029, 027, 021 |
-| cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +54.0 ps (the copied discard adders), +51.2 ps rebuilt with the router's keep-out | flow +36.9 ps | flow +210.2 ps | 023, 028, 027, 021 |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +6.8 ps at FF (shift), +7.7 ps at FF (func), +17.1 ps at TT, +23.5 ps at SS | +5.6 ps, +7.8 ps, +17.1 ps, +24.3 ps | +6.8 ps, +7.2 ps, +17.1 ps, +23.8 ps | 024, 029, 021 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +33.6 ps; flow +25.4 ps | sign-off +13.7 ps; flow +5.0 ps | sign-off +33.4 ps; flow +25.4 ps | 032, 027, 028 |
+| cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +51.2 ps (the copied discard adders; +54.0 ps in release 1.2) | flow +36.9 ps | flow +210.2 ps | 028, 023, 027, 021 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +5.6 ps at FF (shift), +7.8 ps at FF (func), +17.1 ps at TT, +24.3 ps at SS | +5.6 ps, +7.8 ps, +17.1 ps, +24.3 ps | +6.8 ps, +7.2 ps, +17.1 ps, +23.8 ps | 032 |
 | trunk, root to each regional gate | at most 150 ps | 85.4 to 87.0 ps at SS | the same | the same | 023, clock report |
 | regional gates against each other | within 20 ps | 1.6 ps at SS | the same | the same | 023, clock report |
 | regional gate to mean leaf (plan) | at most 250 ps | 224.5 to 238.8 ps at SS, 176.9 to 187.0 ps at TT | the same | the same | 023, clock report |
-| insertion delay, core_clk and cfg_clk | at most 380 ps | 334.4 and 335.3 ps at SS, 258.6 and 261.0 ps at TT | 334.4 and 335.1 ps, 258.6 and 260.9 ps | 334.4 and 335.0 ps, 258.6 and 260.8 ps | 023, grade clock report |
-| skew, crossing registers included | at most 60 ps | 38.6 ps (core_clk) and 30.3 ps (cfg_clk) at SS | 38.5 and 32.2 ps | 38.4 and 34.1 ps | 023, clock report |
-| clock-path slew, every tree pin, both modes | at most 60 ps (specification), and 5 ps below it by design | 59.7 ps at SS, 55.5 ps at TT, 54.6 ps at FF; the 5 ps margin is not kept at SS and TT | the same | the same | 023, 021, slew check |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 21.2 ps of the mean (limit 45.5 ps) | 21.1 ps (limit 41.7 ps) | 21.0 ps | 024, 029, 021 |
-| idle power over full-load power, standard cells | at most 15% | 2.30% (2.42 mW idle, 105.6 mW full load, TT) | 2.28% (2.63 mW, 115.2 mW) | 2.28% | 023, power check |
-| SLVT share of cells | at most 32% | 2.7% | 3.9% | 2.7% | 023, mix check |
+| insertion delay, core_clk and cfg_clk | at most 380 ps | 334.4 and 335.1 ps at SS, 258.6 and 260.9 ps at TT | the same | 334.4 and 335.0 ps, 258.6 and 260.8 ps | 032, clock report |
+| skew, crossing registers included | at most 60 ps | 38.5 ps (core_clk) and 32.2 ps (cfg_clk) at SS | the same | 38.4 and 34.1 ps | 032, clock report |
+| clock-path slew, every tree pin, both modes | at most 60 ps (specification), and 5 ps below it by design | 59.7 ps at SS, 55.5 ps at TT, 54.6 ps at FF; the 5 ps margin is not kept at SS and TT | the same | the same | 032, slew check |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 21.1 ps of the mean (limit 45.5 ps) | 21.1 ps (limit 41.7 ps) | 21.0 ps | 032 |
+| idle power over full-load power, standard cells | at most 15% | 2.29% (2.42 mW idle, 105.6 mW full load, TT) | 2.28% (2.63 mW, 115.2 mW) | 2.28% | 032, power check |
+| SLVT share of cells | at most 32% | 2.7% | 3.9% | 2.7% | 032, mix check |
 | outline aspect, starting utilization | at most 1.3, 63% | 1.04; 69.9% after the ECO; die 62,235 um2 against 62,500 | the same | 1.04, 62.7% at the floorplan, 69.8% after routing | 023, 021 |
-| pin edges | west, east, south, north centre | unchanged (frozen pins and pin order) | unchanged (frozen) | held by the floorplan check | 024, 029, 022 |
-| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 024, 029, 021 |
-| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.48% on VDD, 1.47% on VSS | 1.62% and 1.60% | the same as revision 2 | 024, 029, 021 |
-| power on test=workload, TT | reported | 203.4 mW | 222.3 mW | 203.3 mW | 024, 029, 021 |
-| sustained rate | 16 cycles a flit | 16.00 (test=workload) | 16.00 | 16.00 | 024, 029, 021 |
-| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 024, 029, 021 |
-| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 105,050 synthesized, 128,524 routed | 105,050 and 128,528 | 105,590 and 128,050 | 024, 029, 021 |
-| ECO cells added, removed and moved | revision 2: 4,000, 4,000 and 0; grade: 200, 0 and 0, and 3,000 resized (specification) | 3,519 added, 3,044 removed, 0 moved, 0 resized | 2 added, 0 removed, 0 moved, 1,632 resized |  | 024, 029 |
-| ECO nets rerouted | revision 2: 9,000; grade: 1,000 | 7,795 | 12 |  | 024, 029 |
-| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 29 of 30 and 19 of 20 (3 and 1 others proved equivalent) | the same | the same draw and result | 024, 029, 021 |
-| RTL line and branch coverage | 90% | 100% of 683 lines and 281 branches | the same | 100% of 671 lines and 277 branches | 024, 029, 021 |
+| pin edges | west, east, south, north centre | unchanged (frozen pins and pin order) | unchanged (frozen) | held by the floorplan check | 032, 022 |
+| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 032 |
+| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.48% on VDD, 1.47% on VSS | 1.62% and 1.60% | the same as revision 2 | 032 |
+| power on test=workload, TT | reported | 203.4 mW | 222.3 mW | 203.3 mW | 032 |
+| sustained rate | 16 cycles a flit | 16.00 (test=workload) | 16.00 | 16.00 | 032 |
+| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 032 |
+| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 105,050 synthesized, 128,526 routed | 105,050 and 128,528 | 105,590 and 128,050 | 032 |
+| ECO cells added, removed and moved | revision 2: 4,000, 4,000 and 0; grade: 200, 0 and 0, and 3,000 resized (specification) | 3,520 added, 3,044 removed, 0 moved, 0 resized | 2 added, 0 removed, 0 moved, 1,632 resized |  | 032 |
+| ECO nets rerouted | revision 2: 9,000; grade: 1,000 | 7,832 | 12 |  | 032 |
+| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 29 of 30 and 19 of 20 (3 and 1 others proved equivalent) | the same | 28 of 30 and 19 of 20 (2 and 1 proved equivalent; 29 of 30 in run 021) | 032, 021 |
+| RTL line and branch coverage | 90% | 100% of 683 lines and 281 branches | the same | 100% of 671 lines and 277 branches | 032 |
 
 Clock figures are the project's clock report (`make check-clocks`, and
 `make rev2-check-clocks` and `make grade-check-clocks` on the ECO layouts),
@@ -146,17 +143,21 @@ Closed in this version:
   was closed by a scripted timing ECO on it with a checkpoint after each
   stage (run 027). Its whole sign-off passed on the main checkout, with the
   frozen table against revision 2's layout and the ECO goals (run 029), and
-  every own check passed on its layout. Its views are written and read back
+  again under the release bars in release 1.3 (run 032), and every own check
+  passed on its layout. Its views are written and read back
   by `make views`.
 - The ECO router's keep-out of the clock nets' non-default spacing, by a
   procedure that both ECOs share (run 028): the rule check's one warning on
   revision 2 fell to none, and a harder case of 548 rerouted nets went from
   40 places to none.
-- The whole sign-off of revisions 1 and 2 in both modes at every corner,
-  under the release bars in the one clone of release 1.2 (run 024), and of
-  revision 2 on the main checkout, which wrote its record: timing, electrical,
-  clocks, IR drop, power, DRC, LVS, equivalence, gate-level simulation,
-  coverage, mutants and, for revision 2, the frozen parts and the ECO goals.
+- The whole sign-off of revision 1, revision 2 and the 1.2 GHz grade in both
+  modes at every corner, under the release bars, by one command in one fresh
+  clone (release 1.3, run 032): timing, electrical, clocks, IR drop, power,
+  DRC, LVS, equivalence, gate-level simulation, coverage, mutants, the lock,
+  the record and, for revision 2 and the grade, the frozen parts and the ECO
+  goals. The records in `runs/signoff.csv` come from sign-offs with
+  `--record` on the main checkout (runs 021, 031 and 029), and the release's
+  record check held each configuration to them.
 - The landing checks (`make ci`) run the steps of both revisions and the
   grade side by side within the machine's threads, each after the stage that
   it reads. A clean-clone rehearsal alone is run 030 (62 steps in
@@ -168,7 +169,7 @@ Closed in this version:
   corners in both modes, and the equivalence of each layout netlist with its
   RTL, and for the grade the floorplan and scan check. Each is seen to fail
   on the bad inputs in `tests/cases`.
-- The hand-off views of revision 2 (`make views`): GDS, LEF, Liberty at SS, TT
+- The hand-off views of revision 2 and the grade (`make views`): GDS, LEF, Liberty at SS, TT
   and FF, netlists with and without supplies, SPEF and both modes' SDC, each
   read back and compared with the RTL ports.
 
@@ -176,21 +177,19 @@ Open, listed in `signoff/pending`: nothing.
 
 Open, and not measured by a check:
 
-- Release 1.3 has not been made. The grade's sign-off (run 029) and that of
-  revision 2 rebuilt with the router's keep-out (run 031) passed on the main
-  checkout, but without the release bars, and `make signoff` has not yet run
-  whole in one command with three configurations. Its time below is an
-  estimate.
 - The grade keeps revision 2's clock tree, so its clock slew has no 5 ps
   design margin at SS and TT either (item below). A new implementation would
   build the tree anew, but the profile gave no class that the timing ECO
   could not close (run 026).
-- Hold at FF is +5.6 ps in the sign-off of the grade and of the rebuilt
-  revision 2 (runs 029 and 031), on the input port path that gave +6.8 ps in
-  release 1.2. It stays above the ECO stage's 5 ps. The change came with the
-  router's keep-out, which moved more signal nets, and likely shifted the
-  register nearest the mean clock arrival from which the input delay counts,
-  but release 1.2's report was not kept to show it.
+- Hold at FF is +5.6 ps in revision 2 and the grade (release 1.3), on the
+  input port path that gives +6.8 ps in revision 1 and gave +6.8 ps in release
+  1.2. It stays above the ECO stage's 5 ps. The path reports show the cause:
+  the input delay counts from the register nearest the mean clock arrival,
+  which is another register in the rebuilt revision 2, 1.2 ps earlier at FF,
+  while the data path and the capture clock are the same to 0.1 ps
+  (`runs/032-release-1.3.rst`). The clock wires are the same, so the shift
+  likely comes from the coupling of the signal nets that the router's
+  keep-out moved beside them; that part was not isolated.
 - The clock tree keeps 0.3 ps below the 60 ps slew limit at SS and 4.5 ps at
   TT, against the 5 ps design margin of the specification: two pins read above
   55 ps at SS, the input of a middle buffer 95 um from its tap and a leaf 62 um
@@ -282,11 +281,10 @@ synthesis, layout, simulation and equivalence tools named in
 checkout if you want results kept between checkouts. A whole sign-off run
 takes 70 to 100 minutes with 4 jobs and needs up to 36 GB, and two side by
 side ran out of the machine's 47 GB, so `make signoff` runs them in turn. In
-a fresh clone with eight threads, `make signoff` should take about six hours:
-about half an hour for the three layouts, an hour for the own checks of all
-three, and 74, 101 and 69 minutes for the sign-offs of revision 1, revision 2
-and the grade (runs 018, 024 and 029). It has not yet been run whole with
-the grade.
+a fresh clone with eight threads, `make signoff` took 4 h 41 min in release
+1.3 (run 032): 12 minutes for the three layouts, 27 for the routed checks and
+own checks of all three, and 73, 86 and 82 minutes for the sign-offs of
+revision 1, revision 2 and the grade, with 16.3 GB in the largest process.
 
 ## Documents
 
