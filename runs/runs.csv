@@ -38,3 +38,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 030,2026-12-25,CI alone on a clean clone of 6c2c336 (62 of 62 steps in 1978 s),grade-finish,5.0,0,9.2,,0,19388,128528,69.7
 031,2026-12-25,whole sign-off of revision 2 rebuilt with the router's keep-out on f893e10 with --record: SIGNOFF PASS (29 checks; setup +33.6 ps; hold +5.6 ps at FF),signoff,25.4,0,5.6,,0,19388,128526,69.7
 032,2026-12-26,release 1.3: b6ac552 from a fresh clone; one make signoff --release gave SIGNOFF PASS for revision 1 (29 checks) revision 2 (30) and the 1.2 GHz grade (30) with exit 0 in 4 h 41 min (grade sign-off setup +13.7 ps hold +5.6 ps; revision 2 +33.6 ps and +5.6 ps); make views passed,signoff,5.0,0,9.2,,0,19388,128528,69.7
+033,2026-12-26,CI alone on a clean clone of f0c0786 with the power check's runs side by side (62 of 62 steps in 2108 s; power checks 323 to 362 s against 427 to 523 s in run 030; other steps 11 to 37% slower than in run 030),grade-finish,5.0,0,9.2,,0,19388,128528,69.7

@@ -53,9 +53,11 @@ byte for byte.
 The figures below come from the release 1.3 run (`runs/032-release-1.3.rst`)
 for all three configurations, and from the own checks of the main checkout
 (runs 021, 023 and 027, the same layouts) where the run column names no
-sign-off run. A CI rehearsal alone on a clean clone of
-commit `6c2c336` with an empty home folder passed all 62 steps in 1,978 s,
-178 s over the aim of 30 minutes (`runs/030-ci-grade.rst`).
+sign-off run. CI alone on a clean clone with an empty home folder passed all
+62 steps in 1,978 s at commit `6c2c336` (run 030) and in 2,108 s at commit
+`f0c0786` (run 033), over the aim of 30 minutes. Run 033's power checks, which
+now run their two simulations side by side, took 25 to 31% less time, while
+its other steps ran 11 to 37% slower than in run 030 on the same inputs.
 
 ## Targets and results
 
@@ -160,8 +162,8 @@ Closed in this version:
   record check held each configuration to them.
 - The landing checks (`make ci`) run the steps of both revisions and the
   grade side by side within the machine's threads, each after the stage that
-  it reads. A clean-clone rehearsal alone is run 030 (62 steps in
-  1,978 s).
+  it reads. Clean-clone rehearsals alone are runs 030 (62 steps in
+  1,978 s) and 033 (2,108 s).
 - The project's own checks on the three final layouts: scan shift through all 16
   chains, no unknown control output after reset in a four-state simulation,
   the idle-to-full-load power ratio, the cell mix and outline, the clock
@@ -190,6 +192,10 @@ Open, and not measured by a check:
   (`runs/032-release-1.3.rst`). The clock wires are the same, so the shift
   likely comes from the coupling of the signal nets that the router's
   keep-out moved beside them; that part was not isolated.
+- CI alone takes 1,978 to 2,108 s (runs 030 and 033), over the aim of 30
+  minutes. Its longest chain is the three layouts in turn and then the
+  grade's early check (1,357 s in run 033), and the rest is the wait for the
+  machine's 15 threads.
 - The clock tree keeps 0.3 ps below the 60 ps slew limit at SS and 4.5 ps at
   TT, against the 5 ps design margin of the specification: two pins read above
   55 ps at SS, the input of a middle buffer 95 um from its tap and a leaf 62 um
