@@ -6,9 +6,11 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it and recomputing its budgets. Findings DR1 to DR11 come
 from the first review and R2-1 to R2-5 from a second one. RV2-1 to RV2-10 come
 from a review of the revision 2 text of Raisin-VOQ Interface (section Revision
-2) against the requirements, before its patch was written. G-1 to G-8 come
-from a review of Raisin-VOQ Specification, section Speed grade 1.2 GHz, against
-the requirements, before the grade's layout work. All findings held
+2) against the requirements, before its patch was written. G-1 to G-8 come from a review of Raisin-VOQ Specification, section Speed grade 1.2 GHz, against
+the requirements, before the grade's layout work. P-1 to P-12 come from a
+review of the port repairs of revision 2 (the read buffer's fifth entry, the
+crossbar's parked connections, the matcher's live egress rule and the SRAM
+clock), in the Specification and the Interface, against the requirements. All findings held
 against the plan, and the plan was fixed as shown. The runs named below are
 those of Raisin-VOQ Specification, section Verification, and the Murphi models
 are described in the document Protocol models.
@@ -333,3 +335,97 @@ are described in the document Protocol models.
        46.4 ps to 47.5 ps at the 60 ps edge, so the term is 48 ps and the two
        gate rows are recomputed with it. An LVT gate would not fit.
      - run 026 and the grade's sign-off (timing, run 029)
+   * - P-1
+     - An ingress that holds out for egress 4 loses its hold in every short spell in
+       which egress 4 is not live, for example two cycles in mid-flit behind a
+       sender that idles after beat 5. In each spell it takes a flit for
+       egress 5, so it is busy whenever egress 4 can match, and its flit for
+       egress 4 never leaves.
+     - serious
+     - The hold is kept while the egress is not live and released only once
+       it has not been live for 63 cycles in a row. The count stops in the
+       spells.
+     - test=matcher, the hold-out through short spells
+   * - P-2
+     - The count returned to 0 during a pause, so a one-cycle pause every
+       1,000 cycles, which a depth-2 queue absorbs, keeps a starving request
+       from ever reaching 1,024. The same pause cancels a hold in force.
+     - serious
+     - A pause stops the count, as any spell in which the egress is not live.
+       The count clears only on the accept, when the request drops, or when
+       the egress is disabled.
+     - test=matcher, the hold-out through one-cycle pauses
+   * - P-3
+     - The Specification still described revision 2 as an ECO on revision 1's
+       layout that keeps its clock tree, while the clock section gave revision
+       2 a second SRAM clock buffer and another balance, and the grade's
+       budgets used revision 1's clock figures.
+     - serious
+     - Revision 2 is laid out anew (section Revision 2 layout). The grade's
+       budgets take revision 2's clock report.
+     - run 035, the clock report and the sign-offs of revision 2 and the grade
+   * - P-4
+     - The inputs of ``egr_up`` listed no parked source, so a parked flit could
+       be shown after ``egr_up`` fell, and the Matcher said that a granted
+       connection always moves one whole flit before it is released.
+     - moderate
+     - Parked sources count as busy for ``egr_up``, and both sections say
+       so.
+     - test=reset_cfg and the bench's check that no beat is shown while ``egr_up`` is low
+   * - P-5
+     - The Beats rule said that beats 2k and 2k+1 leave within 12 cycles of
+       beat 2k+1, which a flit that waited for its egress cannot do.
+     - moderate
+     - The rule bounds only the gaps after beat 0 has left, when the next beat
+       is due.
+     - the bench's gap check in every run (largest lateness 11 cycles)
+   * - P-6
+     - A backlog of 31 flits for a paused egress takes 62 core cycles to
+       discard, longer than a cfg reset of minimum length, and the discards
+       after cfg edge 4 are counted, while the text said that none are.
+     - moderate
+     - The Specification says that discards go on after the reset and are
+       counted from cfg edge 4.
+     - not covered by a test of a backlog that outlasts the reset
+   * - P-7
+     - Parked flits make the 96-cycle bound on ``egr_up`` falling too short
+       after pauses on other egress ports.
+     - minor
+     - The bound holds with no pause since the flits were granted.
+     - test=enables
+   * - P-8
+     - An ingress whose last flit still waits behind a pause holds no other
+       flit, so its next flit counted as uncontended while it could be parked
+       for the whole pause.
+     - minor
+     - An uncontended flit has no earlier flit of its ingress still to leave,
+       and the reason that a source is parked once is corrected.
+     - test=latency
+   * - P-9
+     - With all six places taken, the next read goes out two cycles after the
+       input register moves, not in the first read cycle.
+     - minor
+     - The text says five or six beats, and that the read comes in time in
+       either phase.
+     - test=pause, the shared egress sections
+   * - P-10
+     - The Sizing section gave revision 1's cell counts.
+     - minor
+     - It gives revision 2's synthesized size beside them.
+     - run 035
+   * - P-11
+     - The balance to the 90th percentile left the slow cfg_clk middle buffers
+       late, and the gate enable gain quoted was larger than the balance
+       change.
+     - minor
+     - The Specification gives the measured gain, and the clock report counts
+       the crossing registers in each clock's skew.
+     - run 035, the clock report
+   * - P-12
+     - The rate figure did not say for which traffic 16 cycles a flit holds,
+       and an egress loses cycles when its next source is still finishing a
+       flit elsewhere.
+     - moderate
+     - The Interface gives test=workload's traffic and calls the figure a
+       sustained rate, with the settling after a release of every egress.
+     - test=workload and test=matcher

@@ -227,8 +227,13 @@ One pulse of ``ing_credit[i]``, high for one cycle, returns one flit slot.
   in both cycles t and t+1 and, in cycle t, the credits outstanding are below
   both ``CREDIT_LIMIT[i]`` as seen by the core and the number of free slots. It
   returns at most one credit per cycle, and none while ``ing_up`` is low.
-* Credits outstanding are the credits returned since ``ing_up`` rose minus the
-  flits started since then, and not below 0. They are 0 while ``ing_up`` is low.
+* Credits outstanding in cycle t are the credits returned since ``ing_up``
+  rose, up to cycle t, minus the flits whose beat 0 was on the pins from then up
+  to cycle t-2, and not below 0. They are 0 while ``ing_up`` is low. In the number
+  of free slots, a flit's slot counts as taken from the cycle in which its start
+  is counted. With the limit
+  binding, the credit that a flit start frees therefore comes three cycles
+  after its beat 0.
 * Port i has 32 slots. A slot is taken by a flit's beat 0 and freed after the
   flit's last word has been read from the SRAM, or when the flit is discarded.
 * The sender starts with no credits each time ``ing_up`` rises. It may start a
@@ -274,9 +279,14 @@ Beats
 always takes it. ``egr_sof`` marks beat 0 and is low whenever ``egr_valid`` is
 low. ``egr_class`` gives the flit's class on every beat of the flit, with a flit
 that arrived with class 3 delivered as class 1. ``egr_data`` and ``egr_class``
-have no defined value while ``egr_valid`` is low. ``egr_valid`` may be low
-between beats of a flit, behind a slow sender or a pause. Beats of one flit are
-never interleaved with another flit on one egress port.
+have no defined value while ``egr_valid`` is low. Beats of one flit are never
+interleaved with another flit on one egress port.
+
+Once beat 0 of a flit has left, ``egr_valid`` is low between beats of the flit
+only in the cycle after a cycle with ``egr_pause`` high, or while the next beat
+is not yet due behind a slow sender. Beats 2k and 2k+1 are due 12 cycles after
+beat 2k+1 was on the ingress pins. A flit whose sender sends without gaps
+therefore leaves as 16 beats in 16 consecutive cycles when no pause stands.
 
 Pause
 -----
@@ -291,13 +301,15 @@ egr_up
 
 ``egr_up[j]`` rises at edge t+1 when ``PORT_ENABLE`` bit 8+j is set in cycle t
 as seen by the core, and the core is out of reset. When the bit is cleared,
-egress j takes part in no new match. Flits already granted to it (at most one
-running and one pending, a granted flit counting as started) are delivered in
-full, and its queue drains after any pause. ``egr_up`` is low from cycle t+1,
+egress j takes part in no new match. Flits already granted to it (the running
+one, one pending, and any that wait behind a pause on another egress, a
+granted flit counting as started) are delivered in full, and its queue drains
+after any pause. ``egr_up`` is low from cycle t+1,
 where t is the first cycle in which the core sees the bit clear, no beat of a
 flit granted to j remains to be delivered, and ``egr_valid[j]`` is low. It
 therefore falls two cycles after the last beat at the earliest. No beat is
-shown while ``egr_up`` is low. With no pause and senders that send without gaps,
+shown while ``egr_up`` is low. With no pause since the flits were granted and
+senders that send without gaps,
 ``egr_up`` falls within 96 core cycles after the core sees the bit clear.
 
 Discards
@@ -331,6 +343,7 @@ Registers
 
 The registers are 32 bits wide in a 4 KB map, addressed by ``awaddr[11:2]`` and
 ``araddr[11:2]``. Address bits 1 and 0 are ignored. All responses are OKAY.
+Bits that the table does not name read 0.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +364,7 @@ The registers are 32 bits wide in a 4 KB map, addressed by ``awaddr[11:2]`` and
      - RW
      - 0
      - [7:0] ingress ports, [15:8] egress ports. Byte lane 0 is written when
-       ``wstrb[0]`` is set, lane 1 when ``wstrb[1]`` is set. Bits 31 to 16
-       read 0.
+       ``wstrb[0]`` is set, lane 1 when ``wstrb[1]`` is set.
    * - 0x008
      - ``PORT_STATUS``
      - RO
@@ -678,10 +690,22 @@ both are 1, scan_clk clocks all flops, and the 16 chains shift from
 Throughput and latency
 ======================
 
-Each port moves one beat per cycle each way, so a flit every 16 cycles. An
-uncontended flit takes at most 15 cycles from its first beat in (``ing_valid``
-with ``ing_sof``) to its first beat out (``egr_valid`` with ``egr_sof``),
-counted as the cycle out minus the cycle in.
+Each port moves one beat per cycle each way, so a flit every 16 cycles as a
+sustained rate. An uncontended flit takes at most 15 cycles from its first beat
+in (``ing_valid`` with ``ing_sof``) to its first beat out (``egr_valid`` with
+``egr_sof``), counted as the cycle out minus the cycle in. A flit is
+uncontended when no earlier flit from its ingress is still to leave, its beats
+0 and 1 come in consecutive cycles, and its egress is up, not paused and has no other flit held
+for it or leaving. Traffic between other ports does not contend with it.
+
+The matcher needs time to reach the sustained rate after a change that lines
+many ports up at once. With every ingress backlogged for every egress and all
+egress ports released in one cycle after a pause of all of them, the worst port
+and direction moves a flit every 17.3 to 17.9 cycles over the first 2,000
+cycles and every 16.0 to 20.6 cycles over the next 2,000, while the hold-outs,
+which all start counting at the release, take effect in turn. From 4,000
+cycles after the release at the latest it moves a flit every 16 cycles
+(test=matcher, seven seeds, run 034).
 
 The testbench prints two figures:
 
@@ -695,9 +719,10 @@ The testbench prints two figures:
    * - ``FIGURE cycles_per_flit X``
      - test=workload
      - 16 times the cycles of the measurement window over the beats moved in
-       it, for the worst port and direction. The window opens when all ports
-       have moved 8 flits each way and closes when the first sender has sent
-       its last flit. At most 16.0.
+       it, for the worst port and direction. Every ingress sends at full rate
+       to a different egress, and the pairing changes every 4 flits. The
+       window opens when all ports have moved 8 flits each way and closes when
+       the first sender has sent its last flit. At most 16.0.
    * - ``FIGURE latency_cycles X``
      - test=latency
      - the largest first-beat latency seen. At most 15.
