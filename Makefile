@@ -12,7 +12,6 @@ SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
 include tools/tools.mk
-include tools/eco.mk
 include flow/flow.mk
 include flow/route.mk
 include model/model.mk
@@ -41,8 +40,10 @@ help:
 	@echo "make ci          the landing checks (README)"
 	@echo "make sim TEST=x  one testbench run in the simulator"
 	@echo "make synth|floorplan|pdn|scan|place|cts|route|gds   flow stages of revision 1"
+	@echo "make rev2-synth|rev2-place|rev2-route|rev2-final|rev2-gds   flow stages of revision 2 in build/rev2"
+	@echo "make rev2        revision 2's layout to GDS, from the RTL with REV2_PATCHES applied in order"
+	@echo "make picture-routed|rev2-picture-routed   routed layout of revision 1 or 2 with its clock nets"
 	@echo "make own-checks  the project's own checks on the final layout"
-	@echo "make eco         revision 2, the functional ECO of the routed layout, to GDS"
 	@echo "make grade       the 1.2 GHz grade, a timing ECO of revision 2's layout, to GDS"
 	@echo "make views       hand-off views of revision 2 in build/views and of the grade in build/views_1200, each read back"
 	@echo "make views-cases each read-back of the views on a bad view"
@@ -58,17 +59,19 @@ CI_THREADS  ?= $(shell nproc)
 CI_FLOW     := place route rev1-final
 CI_PLACED   := check-early check-floorplan
 CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
-  equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks $(addprefix case-,$(CLOCK_CASES)) check-clock-slew \
+  equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
   own-check-cases
-CI_STEPS     = rev2-src $(CI_FLOW) $(CI_REV2_FLOW) $(CI_GRADE_FLOW) check-function rev2-check-function $(CI_PLACED) \
-  $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases check-grades
+CI_STEPS     = rev2-src $(CI_REV2_FLOW) $(CI_GRADE_FLOW) $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) \
+  $(CI_REV2_PLACED) $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases check-grades
 
-# Revision 2: the ECO through detailed routing, its function checks on the patched copy, the
-# frozen check, the proof and the own checks on the ECO layout
-CI_REV2_FLOW   := rev2-finish
-CI_REV2_ROUTED := rev2-check-power rev2-check-frozen rev2-equiv-final rev2-check-scan rev2-check-xprop \
-  rev2-check-clocks rev2-check-clock-slew rev2-check-mix rev2-check-route
+# Revision 2: its layout through the timing repair stage, its function checks on the patched
+# copy, the early and floorplan checks on its placement, the proof and the own checks on the
+# final layout
+CI_REV2_FLOW   := rev2-place rev2-route rev2-final
+CI_REV2_PLACED := rev2-check-early rev2-check-floorplan
+CI_REV2_ROUTED := rev2-check-power rev2-equiv-final rev2-check-scan rev2-check-xprop \
+  rev2-check-clocks $(addprefix rev2-case-,$(CLOCK_CASES)) rev2-check-clock-slew rev2-check-mix rev2-check-route
 
 # The 1.2 GHz grade: its timing ECO through detailed routing, its early check, the frozen
 # check, the proof of its netlist and the own checks on its layout
@@ -79,23 +82,28 @@ CI_GRADE_ROUTED := grade-check-power grade-check-early grade-check-frozen grade-
 # Threads of each step, and the step that it waits for. The sign-off command runs four jobs
 # in check-function and three at a time in check-early.
 CI_ONE_THREAD = check-floorplan check-mix $(addprefix case-,$(filter mix_%,$(CHECK_CASES))) check-route \
-  check-route-cases own-check-cases rev2-src rev2-check-mix rev2-check-route rev2-check-frozen rev2-formal \
+  check-route-cases own-check-cases rev2-src rev2-check-floorplan rev2-check-mix rev2-check-route rev2-formal \
   rev2-formal-cases grade-check-mix grade-check-route grade-check-frozen grade-check-floorplan check-grades
 ci_threads = $(strip \
   $(if $(filter $(CI_FLOW) $(CI_REV2_FLOW) $(CI_GRADE_FLOW) equiv-final rev2-equiv-final grade-equiv-final \
     $(addprefix case-,$(EQUIV_CASES)),$(1)),$(THREADS), \
   $(if $(filter check-function rev2-check-function,$(1)),4, \
-  $(if $(filter check-early grade-check-early,$(1)),3, \
+  $(if $(filter check-early rev2-check-early grade-check-early,$(1)),3, \
   $(if $(filter $(CI_ONE_THREAD),$(1)),1,$(CHECK_THREADS))))))
-ci_after = $(strip $(if $(filter place rev2-check-function rev2-formal rev2-formal-cases,$(1)),rev2-src, \
-  $(if $(filter route $(CI_PLACED),$(1)),place,$(if $(filter rev1-final,$(1)),route, \
-  $(if $(filter $(CI_ROUTED) $(CI_REV2_FLOW),$(1)),rev1-final,$(if $(filter $(CI_REV2_ROUTED) $(CI_GRADE_FLOW),$(1)),rev2-finish, \
-  $(if $(filter $(CI_GRADE_ROUTED),$(1)),grade-finish)))))))
+ci_after = $(strip \
+  $(if $(filter place rev2-place rev2-check-function rev2-formal rev2-formal-cases,$(1)),rev2-src, \
+  $(if $(filter route $(CI_PLACED),$(1)),place, \
+  $(if $(filter rev1-final,$(1)),route, \
+  $(if $(filter $(CI_ROUTED),$(1)),rev1-final, \
+  $(if $(filter rev2-route $(CI_REV2_PLACED),$(1)),rev2-place, \
+  $(if $(filter rev2-final,$(1)),rev2-route, \
+  $(if $(filter $(CI_REV2_ROUTED) $(CI_GRADE_FLOW),$(1)),rev2-final, \
+  $(if $(filter $(CI_GRADE_ROUTED),$(1)),grade-finish)))))))))
 
 # Run every landing check, and count them
 ci:
 	@mkdir -p $(CI_DIR)
-	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS) $(REV2_OWN_CHECKS) $(GRADE_OWN_CHECKS) rev2_frozen:rev2-check-frozen g$(GRADE)_frozen:grade-check-frozen" \
+	@CI_DIR=$(CI_DIR) CI_THREADS=$(CI_THREADS) MAKE="$(MAKE)" OWN_CHECKS="$(OWN_CHECKS) $(REV2_OWN_CHECKS) $(GRADE_OWN_CHECKS) g$(GRADE)_frozen:grade-check-frozen" \
 	  bash -c "$$CI_SCHEDULE" ci \
 	  $(foreach step,$(CI_STEPS),$(step):$(call ci_threads,$(step)):$(call ci_after,$(step)))
 
@@ -212,13 +220,17 @@ check-grades:
 	  echo "case $$name: PASS, the check failed as expected"; \
 	done
 
+# Revision 1's repaired layout, a step of the landing checks
+.PHONY: rev1-final
+rev1-final: $(BUILD)/flow/final.odb
+
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 # Hold the repaired layout to no rule violation and no unlisted negative slack
 check-route: $(BUILD)/flow/final.odb
-	python3 scripts/check_route.py $(BUILD)/flow/reports $(BUILD)/flow/logs/eco.log signoff/pending
+	python3 scripts/check_route.py $(BUILD)/flow/reports $(BUILD)/flow/logs/eco.log tb/pending
 
 # See the check fail on a timing report and a log edited by each case, against an empty list
 ROUTE_CASES := $(basename $(notdir $(wildcard tests/cases/route_*.sed)))
@@ -258,7 +270,7 @@ check-floorplan: $(BUILD)/flow/place.def
 	done; \
 	rm -f $(BUILD)/flow/bad_case.def $(BUILD)/flow/bad_case.log
 
-# Run the project's own checks on the final layout, each under its key in signoff/pending
+# Run the project's own checks on the final layout, each under its key in tb/pending
 OWN_CHECKS := equiv_final:equiv-final scan_shift:check-scan xprop_reset:check-xprop cell_mix:check-mix \
   clock_report:check-clocks clock_slew:check-clock-slew power_ratio:check-power
 
@@ -271,7 +283,7 @@ own-checks:
 	test $$failed -eq 0
 
 # See each own check fail on its bad inputs
-own-cases: check-route-cases check-cases check-clock-cases check-clock-slew-cases check-power-cases equiv-final-cases \
+own-cases: check-route-cases check-cases rev2-check-clock-cases check-clock-slew-cases check-power-cases equiv-final-cases \
   own-check-cases
 
 # See the open-item rule fail on a listed pass and on an unlisted miss

@@ -301,6 +301,15 @@ proc balance_branches {estimate {level branch}} {
   }
   set means [region_means $sinks func_slow]
   set aim [tcl::mathfunc::max {*}[dict values $means]]
+
+  # Aim the middle buffers at a percentile of their means where the layout sets one
+  # The few slowest middle buffers then keep their lead instead of delaying every other
+  # one, which lowers the mean leaf arrival that the port budgets count from.
+  if {$level eq "middle" && $::env(ECO_BALANCE_PERCENTILE) ne ""} {
+    set sorted [lsort -real [dict values $means]]
+    set index [expr {int(ceil($::env(ECO_BALANCE_PERCENTILE) / 100.0 * [llength $sorted])) - 1}]
+    set aim [lindex $sorted [expr {max(0, $index)}]]
+  }
   puts [format "Means by %s before balancing: %s" $level [join [lmap {branch mean} $means {format "%s %.0f" $branch $mean}] ", "]]
   for {set round 1} {$round <= $rounds} {incr round} {
     set added 0

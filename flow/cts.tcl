@@ -210,17 +210,19 @@ proc haul_groups {net label gx gy} {
     [[$tap findITerm Y] getNet] setSigType CLOCK
     set length [expr {abs([um $x] - [um $gx]) + abs([um $y] - [um $gy])}]
 
-    # Repeat a long haul halfway, since one buffer left a slow edge at the far end of the
-    # longest ones
-    if {$length > $::env(CTS_HAUL_REPEAT)} {
-      insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin [$tap findITerm A]] \
-        -location [list [um [expr {($x + $gx) / 2}]] [um [expr {($y + $gy) / 2}]]] \
+    # Repeat a long haul at equal steps, one repeater for each CTS_HAUL_REPEAT of length
+    # after the first, since one buffer left a slow edge at the far end of the longest ones
+    set far [$tap findITerm A]
+    set repeaters [expr {int(ceil(double($length) / $::env(CTS_HAUL_REPEAT))) - 1}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set rx [expr {$x + ($gx - $x) * $step / ($repeaters + 1)}]
+      set ry [expr {$y + ($gy - $y) * $step / ($repeaters + 1)}]
+      insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin $far] \
+        -location [list [um $rx] [um $ry]] \
         -buffer_name clock_repeat_$branch -net_name clock_repeat_$branch
-      lappend haul_nets [[[$tap findITerm A] getNet] getName]
-      set far [[[$tap findITerm A] getNet] getFirstOutput]
-      set far [[$far getInst] findITerm A]
-    } else {
-      set far [$tap findITerm A]
+      lappend haul_nets [[$far getNet] getName]
+      set far [[[$far getNet] getFirstOutput] getInst]
+      set far [$far findITerm A]
     }
     insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [iterm_pin $far] \
       -location [list [um $gx] [um $gy]] -buffer_name clock_haul_$branch -net_name clock_haul_$branch
@@ -301,8 +303,24 @@ foreach {sram label} $srams {
   }
   set tap_net [[$best findITerm A] getNet]
   $pin connect $tap_net
+
+  # Delay the macro clock by one more buffer where the layout names a cell for it
+  # The delay buffer sits beside the clock pin and brings it inside the registers' skew
+  # window at the slow corner, which costs less hold repair at the macro inputs than
+  # clocking the macro as a register. The first buffer then sits beside the middle buffer,
+  # so that the tap net keeps no long branch and the strong buffer drives the wire.
+  set first_x $px
+  set first_y $py
+  if {$::env(CTS_SRAM_DELAY_CELL) ne ""} {
+    set delay [insert_buffer -buffer_cell $::env(CTS_SRAM_DELAY_CELL) -load_pins [iterm_pin $pin] \
+      -location [list [um $px] [um $py]] -buffer_name clock_sram_delay -net_name clock_sram_delay]
+    set delay_inst [$block findInst [get_full_name $delay]]
+    [[$delay_inst findITerm Y] getNet] setSigType CLOCK
+    set pin [$delay_inst findITerm A]
+    lassign [$best getLocation] first_x first_y
+  }
   set buffer [insert_buffer -buffer_cell $::env(CTS_LEAF_CELL) -load_pins [iterm_pin $pin] \
-    -location [list [um $px] [um $py]] -buffer_name clock_sram -net_name clock_sram]
+    -location [list [um $first_x] [um $first_y]] -buffer_name clock_sram -net_name clock_sram]
   [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
   puts [format "SRAM %s on tap net %s, beside middle buffer %s %.1f um away" [$sram getName] \
     [$tap_net getName] [$best getName] [um $best_distance]]

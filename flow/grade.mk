@@ -85,7 +85,7 @@ grade-finish: $(GRADE_DIR)/final.odb
 grade-gds grade: $(GRADE_DIR)/final.gds
 
 # Project checks on the grade's layout: revision 1's checks at the grade's periods, each
-# under its key in signoff/pending
+# under its key in tb/pending
 GRADE_PERIOD_NS := $(shell python3 -c 'import tomllib; print(tomllib.load(open("constraints/grades.toml", "rb"))["grade"]["$(GRADE)"]["core_clk_ps"] / 1000)')
 GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_DIR)/checks CHECK_DEF=$(GRADE_DIR)/final.def \
   CLOCK_ODB=$(GRADE_DIR)/final.odb CLOCK_SPEF=$(GRADE_DIR)/final.spef CLOCK_DIR=$(GRADE_DIR)/checks/clocks \
@@ -113,7 +113,7 @@ grade-design: $(GRADE_DIR)/design.json
 
 # Hold the grade's layout to no rule violation and no unlisted negative slack
 grade-check-route: $(GRADE_DIR)/final.odb
-	python3 scripts/check_route.py $(GRADE_DIR)/reports $(GRADE_DIR)/logs/grade_finish.log signoff/pending
+	python3 scripts/check_route.py $(GRADE_DIR)/reports $(GRADE_DIR)/logs/grade_finish.log tb/pending
 
 # Prove the grade's netlist equal to revision 2's patched RTL, through its netlist
 grade-equiv-final: $(GRADE_DIR)/final.v $(REV2_DIR)/synth.v

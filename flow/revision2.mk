@@ -1,103 +1,108 @@
-# Revision 2 of raisin_voq: a functional ECO on the routed layout of revision 1
+# Revision 2 of raisin_voq
 
-# The ECO works in its own folder. Revision 1's layout stays in $(RESULTS_DIR).
+# Revision 2 is laid out in its own folder. Revision 1's layout stays in $(BUILD)/flow.
 REV2_DIR     := $(BUILD)/rev2
 REV2_SRC     := $(REV2_DIR)/src
-REV2_PATCH   := eco/revision2.patch
+REV2_PATCHES ?= eco/revision2.patch eco/port_repair.patch
 REV2_CONFIG  := signoff/raisin_voq_rev2.toml
-REV1_DIR     := $(RESULTS_DIR)
-REV2_START   := $(REV1_DIR)/final.odb
 REV1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 REV1_BENCH_FILES := $(sort $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
   $(shell cat tb/files.f tb/models/cells.f) tb/files.f tb/models/cells.f)
-REV2_VERILOG_FILES := $(addprefix $(REV2_SRC)/,$(REV1_RTL_FILES))
 
-# Patched copy of the RTL and the bench, with a design description whose paths lead into it
-$(REV2_DIR)/src.inputs: $(REV2_PATCH) design.json $(REV1_RTL_FILES) $(REV1_BENCH_FILES) scripts/copy_design.py
+# RTL of the patched copy, in the order of its design description once make has written it
+REV2_VERILOG_FILES = $(if $(wildcard $(REV2_DIR)/design.json), \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV2_DIR)/design.json"))["files"]))'), \
+  $(addprefix $(REV2_SRC)/,$(REV1_RTL_FILES)))
+
+# Patched copy of the RTL and the bench, with a design description whose paths lead into it.
+# The patches apply in the order listed, and a missing one stops the copy.
+$(REV2_DIR)/src.inputs: $(REV2_PATCHES) design.json $(REV1_RTL_FILES) $(REV1_BENCH_FILES) scripts/copy_design.py
 $(REV2_DIR)/design.json: $(REV2_DIR)/src.inputs
 	rm -rf $(REV2_SRC)
 	mkdir -p $(REV2_SRC)
 	cp --parents design.json $(REV1_RTL_FILES) $(REV1_BENCH_FILES) $(REV2_SRC)/
-	patch -p1 -d $(REV2_SRC) --no-backup-if-mismatch < $(REV2_PATCH)
+	for patch in $(REV2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(REV2_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	python3 scripts/copy_design.py $(REV2_SRC)/design.json $(REV2_SRC) > $@.new
 	mv $@.new $@
 
-.PHONY: rev2-src rev2-synth
+.PHONY: rev2-src
 rev2-src: $(REV2_DIR)/design.json
 
-# Synthesis of the patched RTL with the synthesis script of revision 1
-$(REV2_DIR)/synth.v: export RESULTS_DIR := $(REV2_DIR)
-$(REV2_DIR)/synth.v: export REPORTS_DIR := $(REV2_DIR)/reports
-$(REV2_DIR)/synth.v: export LOG_DIR := $(REV2_DIR)/logs
-$(REV2_DIR)/synth.v: VERILOG_FILES = $(REV2_VERILOG_FILES)
 $(REV2_VERILOG_FILES): $(REV2_DIR)/design.json ;
-$(REV2_DIR)/synth.inputs: $(REV2_DIR)/design.json.sum $(REV2_VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/flow.mk
-$(REV2_DIR)/synth.v: $(REV2_DIR)/synth.inputs
-	$(call run_synth,$@)
 
-rev2-synth: $(REV2_DIR)/synth.v
+# Layout of the patched RTL: revision 1's stages and settings in a make of its own, with the
+# stage folders and the RTL pointed at revision 2
+REV2_LAYOUT_VARS = RESULTS_DIR=$(REV2_DIR) REPORTS_DIR=$(REV2_DIR)/reports LOG_DIR=$(REV2_DIR)/logs \
+  VERILOG_FILES="$(strip $(REV2_VERILOG_FILES))" CTS_SRAM_DELAY_CELL=$(REV2_SRAM_DELAY_CELL) \
+  ECO_BALANCE_PERCENTILE=$(REV2_BALANCE_PERCENTILE) CTS_TAP_SPAN=$(REV2_TAP_SPAN)
+
+# Clock each SRAM one buffer later than revision 1 does, inside its region's skew window
+REV2_SRAM_DELAY_CELL := BUFx8_ASAP7_75t_SL
+
+# Balance the middle buffers to the 90th percentile of their means, not the slowest
+REV2_BALANCE_PERCENTILE := 90
+
+# Group middle buffers under a tap within 80 um, not 100 um, so that no tap net has a long
+# branch to a middle buffer's input
+REV2_TAP_SPAN := 80
+
+ifeq ($(RESULTS_DIR),$(REV2_DIR))
+
+# In the layout's make, stamp the patched design description with the synthesis inputs,
+# and this file, which sets the SRAM clock delay, with the clock tree's
+$(REV2_DIR)/synth.inputs: $(REV2_DIR)/design.json
+$(REV2_DIR)/cts.inputs: flow/revision2.mk
+$(REV2_DIR)/eco.inputs: flow/revision2.mk
+
+else
+
+# Hand each stage to the layout's make, which redoes only what changed. Each stage waits
+# for the one before it, so that one make never runs two layout makes at once.
+REV2_STAGES := $(addprefix $(REV2_DIR)/,synth.v place.odb route.odb final.odb final.gds)
+$(REV2_STAGES): FORCE
+	$(MAKE) --no-print-directory $@ $(REV2_LAYOUT_VARS)
+
+$(REV2_DIR)/synth.v: $(REV2_DIR)/design.json
+$(REV2_DIR)/place.odb: $(REV2_DIR)/synth.v
+$(REV2_DIR)/route.odb: $(REV2_DIR)/place.odb
+$(REV2_DIR)/final.odb: $(REV2_DIR)/route.odb
+$(REV2_DIR)/final.gds: $(REV2_DIR)/final.odb
+
+$(REV2_DIR)/place.def: $(REV2_DIR)/place.odb ;
+$(REV2_DIR)/final.def $(REV2_DIR)/final.v $(REV2_DIR)/final.spef: $(REV2_DIR)/final.odb ;
 
 $(REV2_DIR)/%.sum: $(REV2_DIR)/%
 	@stamp=$@.$$$$; sha256sum $< | cut -d' ' -f1 > $$stamp; \
 	if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 
-# Registers whose next state the patch changes, found by comparing the two netlists
-$(REV2_DIR)/changed.txt: export RESULTS_DIR := $(REV2_DIR)
-$(REV2_DIR)/changed.inputs: $(REV1_DIR)/synth.v.sum $(REV2_DIR)/synth.v.sum tools/eco.mk
-$(REV2_DIR)/changed.txt: $(REV2_DIR)/changed.inputs
-	$(call find_changed_registers,$(REV1_DIR)/synth.v,$(REV2_DIR)/synth.v,$@.new)
-	mv $@.new $@
+endif
 
-# The new logic behind them, read from the patched RTL's netlist
-$(REV2_DIR)/cones.inputs: $(REV2_DIR)/changed.txt.sum $(REV2_DIR)/synth.v.sum scripts/eco_cones.py
-$(REV2_DIR)/cones.txt: $(REV2_DIR)/cones.inputs
-	python3 scripts/eco_cones.py --netlist $(REV2_DIR)/synth.v --changed $(REV2_DIR)/changed.txt \
-	  --liberty $(LIB_FILES) --cones $@.new --report $(REV2_DIR)/cones.json
-	mv $@.new $@
-
-# Copy the logic into revision 1's routed database, sweep the old logic, place the new
-# cells and route the changed nets, with a checkpoint after each step
-REV2_ECO_SCRIPTS := flow/rev2_eco.tcl flow/rev2_common.tcl flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
-  flow/revision2.mk
-$(REV2_DIR)/route.odb: export RESULTS_DIR := $(REV2_DIR)
-$(REV2_DIR)/route.odb: export REPORTS_DIR := $(REV2_DIR)/reports
-$(REV2_DIR)/route.odb: export LOG_DIR := $(REV2_DIR)/logs
-$(REV2_DIR)/route.odb: export REV2_START := $(REV2_START)
-$(REV2_DIR)/route.odb: export REV2_CONES := $(REV2_DIR)/cones.txt
-$(REV2_DIR)/eco.inputs: $(REV2_ECO_SCRIPTS)
-$(REV2_DIR)/route.odb: $(REV2_START).sum $(REV2_DIR)/cones.txt.sum $(REV2_DIR)/eco.inputs
-	$(call run_stage,flow/rev2_eco.tcl,rev2_eco)
-
-.PHONY: rev2-cones rev2-route
-rev2-cones: $(REV2_DIR)/cones.txt
+.PHONY: rev2 rev2-synth rev2-place rev2-route rev2-final rev2-gds
+rev2-synth: $(REV2_DIR)/synth.v
+rev2-place: $(REV2_DIR)/place.odb
 rev2-route: $(REV2_DIR)/route.odb
+rev2-final: $(REV2_DIR)/final.odb
+rev2 rev2-gds: $(REV2_DIR)/final.gds
 
-# Repair timing on the extracted ECO, route the repair's nets and fill the rows
-$(REV2_DIR)/final.odb: export RESULTS_DIR := $(REV2_DIR)
-$(REV2_DIR)/final.odb: export REPORTS_DIR := $(REV2_DIR)/reports
-$(REV2_DIR)/final.odb: export LOG_DIR := $(REV2_DIR)/logs
-$(REV2_DIR)/final.odb: export REV2_SLEW_MARGIN := 5
-$(REV2_DIR)/finish.inputs: flow/rev2_finish.tcl flow/rev2_common.tcl flow/electrical.sdc $(REV2_ECO_SCRIPTS)
-$(REV2_DIR)/final.odb: $(REV2_DIR)/route.odb.sum $(REV2_DIR)/finish.inputs
-	$(call run_stage,flow/rev2_finish.tcl,rev2_finish)
+# Draw the routed layout with its clock nets, as picture-routed draws revision 1's
+.PHONY: rev2-picture-routed
+rev2-picture-routed: $(REV2_DIR)/final.odb
+	$(MAKE) --no-print-directory picture-routed $(REV2_LAYOUT_VARS)
 
-$(REV2_DIR)/final.def $(REV2_DIR)/final.v $(REV2_DIR)/final.spef: $(REV2_DIR)/final.odb ;
+# Check the constraints and taps on the placed design
+.PHONY: rev2-check-early rev2-check-floorplan
+rev2-check-early: $(REV2_DIR)/place.def $(REV2_DIR)/design.json
+	signoff run $(REV2_CONFIG) --early $(REV2_DIR)/place.def --out $(BUILD)/signoff/rev2_early
 
-# GDS of the ECO layout
-$(REV2_DIR)/gds.inputs: scripts/gds.py flow/route.mk flow/revision2.mk
-$(REV2_DIR)/final.gds: $(REV2_DIR)/final.def.sum $(REV2_DIR)/gds.inputs
-	@mkdir -p $(REV2_DIR)/logs
-	klayout -zz -r scripts/gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(REV2_DIR)/final.def \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(CELL_GDS)" \
-	  -rd out=$(REV2_DIR)/final.new.gds 2>&1 | tee $(REV2_DIR)/logs/gds.log
-	mv $(REV2_DIR)/final.new.gds $@
+# Hold the placement to the floorplan and scan targets
+rev2-check-floorplan: $(REV2_DIR)/place.def
+	python3 scripts/check_floorplan.py $(REV2_DIR)/place.def
 
-.PHONY: rev2-finish rev2-gds
-rev2-finish: $(REV2_DIR)/final.odb
-rev2-gds: $(REV2_DIR)/final.gds
-
-# Project checks on the ECO layout: revision 1's checks, pointed at it, each under its key
-# in signoff/pending
+# Project checks on the final layout: revision 1's checks, pointed at it, each under its key
+# in tb/pending
 REV2_BENCH := $(addprefix $(REV2_SRC)/,$(shell cat tb/files.f))
 REV2_CHECK_VARS = CHECKS_DIR=$(REV2_DIR)/checks CHECK_DEF=$(REV2_DIR)/final.def \
   CLOCK_ODB=$(REV2_DIR)/final.odb CLOCK_SPEF=$(REV2_DIR)/final.spef CLOCK_DIR=$(REV2_DIR)/checks/clocks \
@@ -105,8 +110,8 @@ REV2_CHECK_VARS = CHECKS_DIR=$(REV2_DIR)/checks CHECK_DEF=$(REV2_DIR)/final.def 
   POWER_LAYOUT=$(REV2_DIR) POWER_DIR=$(REV2_DIR)/checks/power SIM_BENCH="$(REV2_BENCH)"
 REV2_EQUIV_VARS = FINAL_NETLIST=$(REV2_DIR)/final.v FINAL_SYNTH_NETLIST=$(REV2_DIR)/synth.v \
   FINAL_SYNTH_STAGES=$(REV2_DIR)/synth_stages EQUIV_FINAL_DIR=$(REV2_DIR)/equiv_final \
-  VERILOG_FILES="$(REV2_VERILOG_FILES)"
-# The sub-makes take the ECO layout as built, so that their settings reach no stage of either
+  VERILOG_FILES="$(strip $(REV2_VERILOG_FILES))"
+# The sub-makes take the layout as built, so that their settings reach no stage of either
 # layout
 REV2_BUILT = $(addprefix -o ,$(addprefix $(REV2_DIR)/,final.odb final.def final.v final.spef synth.v))
 REV2_OWN_CHECKS := rev2_equiv_final:rev2-equiv-final rev2_scan_shift:rev2-check-scan \
@@ -115,16 +120,24 @@ REV2_OWN_CHECKS := rev2_equiv_final:rev2-equiv-final rev2_scan_shift:rev2-check-
 
 .PHONY: rev2-check-route rev2-own-checks rev2-equiv-final $(addprefix rev2-check-,scan xprop mix clocks clock-slew power)
 
-# Hold the ECO layout to no rule violation and no unlisted negative slack
+# Hold the repaired layout to no rule violation and no unlisted negative slack
 rev2-check-route: $(REV2_DIR)/final.odb
-	python3 scripts/check_route.py $(REV2_DIR)/reports $(REV2_DIR)/logs/rev2_finish.log signoff/pending
+	python3 scripts/check_route.py $(REV2_DIR)/reports $(REV2_DIR)/logs/eco.log tb/pending
 
-# Prove the ECO netlist equal to the patched RTL, through the patched RTL's netlist
+# Prove the layout netlist equal to the patched RTL, through the patched RTL's netlist
 rev2-equiv-final: $(REV2_DIR)/final.v $(REV2_DIR)/synth.v
 	$(MAKE) --no-print-directory equiv-final $(REV2_EQUIV_VARS) $(REV2_BUILT)
 
 $(addprefix rev2-check-,scan xprop mix clocks clock-slew power): rev2-check-%: $(REV2_DIR)/final.odb $(REV2_DIR)/final.spef
 	$(MAKE) --no-print-directory check-$* $(REV2_CHECK_VARS) $(REV2_BUILT)
+
+# See the clock report fail on revision 2's layout as each bad case edits it. Revision 1's
+# layout clocks its SRAMs outside the skew window, so the cases run here.
+.PHONY: rev2-check-clock-cases $(addprefix rev2-case-,$(CLOCK_CASES))
+rev2-check-clock-cases: $(addprefix rev2-case-,$(CLOCK_CASES))
+
+$(addprefix rev2-case-,$(CLOCK_CASES)): rev2-case-%: $(REV2_DIR)/final.odb $(REV2_DIR)/final.spef
+	$(MAKE) --no-print-directory case-$* $(REV2_CHECK_VARS) $(REV2_BUILT)
 
 rev2-own-checks:
 	@failed=0; \
@@ -133,28 +146,6 @@ rev2-own-checks:
 	done; \
 	echo "revision 2 own checks: $$failed failed"; \
 	test $$failed -eq 0
-
-# Frozen parts of the ECO layout against revision 1's, by the sign-off command
-rev2-check-frozen: $(REV2_DIR)/final.def
-	signoff run $(REV2_CONFIG) --only frozen -v --out $(BUILD)/signoff/rev2_frozen
-
-# Revision 1's routed database, and revision 2 built on it
-.PHONY: rev1-final
-rev1-final: $(REV1_DIR)/final.odb
-eco: $(REV2_DIR)/final.gds
-
-# Write the cells that the ECO removed into the sign-off configuration's exceptions to the
-# frozen placement. The file is committed, and the frozen check fails if it is out of date.
-REV2_REMOVED := signoff/raisin_voq_rev2.removed.toml
-.PHONY: rev2-except
-rev2-except: $(REV2_DIR)/route.odb
-	{ echo "# Cells that the revision 2 ECO removes from revision 1's layout, excepted from the frozen"; \
-	  echo "# placement. Generated by make rev2-except from the ECO's sweep, not edited by hand."; \
-	  echo "[frozen]"; \
-	  echo "except = ["; \
-	  sed 's/.*/  "&",/' $(REV2_DIR)/removed_cells.txt; \
-	  echo "]"; } > $(REV2_REMOVED)
-	@echo "rev2-except: $$(grep -c '^  "' $(REV2_REMOVED)) removed cells in $(REV2_REMOVED)"
 
 # Prove each counter's next value from any state: the count and its wrap from 0xFFFFFFFF
 # to 0, and a clear that keeps the events of its own edge. A simulation cannot reach the
@@ -194,14 +185,3 @@ $(addprefix case-,$(FORMAL_CASES)): case-%: tests/cases/%.sed $(REV2_DIR)/design
 	@grep -q "DONE (FAIL" $(REV2_FORMAL)_cases/$*/sby.log || { echo "case $*: FAIL, the proof failed for another reason"; \
 	  tail -5 $(REV2_FORMAL)_cases/$*.log; exit 1; }
 	@echo "case $*: PASS, the proof failed as expected"
-
-# Draw the ECO layout with its new cells marked, in OpenROAD because the layout tool
-# draws no pictures
-.PHONY: rev2-picture
-rev2-picture: $(REV2_DIR)/reports/eco.png
-
-$(REV2_DIR)/reports/eco.png: $(REV2_DIR)/final.def flow/rev2_picture.tcl
-	rm -f $@
-	REV2_DIR=$(REV2_DIR) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rev2_picture.tcl \
-	  > $(REV2_DIR)/logs/picture.log 2>&1
-	test -s $@

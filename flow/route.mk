@@ -16,6 +16,8 @@ export CTS_DELAY_CELL := BUFx4_ASAP7_75t_SL
 export CTS_BUF_CELLS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_DELAY_STEP := 20
 export CTS_LEAF_CELL := BUFx16f_ASAP7_75t_SL
+# A second buffer on each SRAM clock, none in revision 1's layout
+export CTS_SRAM_DELAY_CELL ?=
 export CTS_MIDDLE_CELL := BUFx24_ASAP7_75t_SL
 export CTS_LEAF_SIZE := 40
 export CTS_LEAF_SPAN := 40
@@ -31,6 +33,9 @@ export ECO_PORT_HOLD_MARGIN := 3
 # The constraints' hold uncertainty, which the ECO raises by the port margin at the flit inputs
 export HOLD_UNCERTAINTY := 10
 export ECO_SETUP_MARGIN := 5
+# Percentile of the middle buffers' means that the ECO stage balances to, the slowest in
+# revision 1's layout
+export ECO_BALANCE_PERCENTILE ?=
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 export REPAIR_MAX_SLEW := 300
 

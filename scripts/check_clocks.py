@@ -141,8 +141,7 @@ def judge_corner(judge, corner, gates, leaves):
     if gate_to_leaf:
         summary["gate_to_leaf"] = (min(gate_to_leaf.values()), max(gate_to_leaf.values()))
 
-    # Insertion delay by region over every leaf, and skew over the registers. The SRAMs are
-    # clocked one buffer ahead of their region on purpose, so their offset is given apart.
+    # Insertion delay and skew by region over every leaf, SRAM clock pins included
     for region in REGIONS:
         times = [leaf["nominal"] for leaf in by_region[region]]
         if not times:
@@ -155,14 +154,14 @@ def judge_corner(judge, corner, gates, leaves):
         if not registers:
             judge.fault("structure", corner, f"region {region} has no registers")
             continue
-        judge.item("skew", f"{corner} {region}", max(registers) - min(registers), SKEW_MAX,
+        judge.item("skew", f"{corner} {region}", max(times) - min(times), SKEW_MAX,
                    f"registers {min(registers):.1f} to {max(registers):.1f}"
                    + (f", SRAMs {min(macros):.1f} to {max(macros):.1f}" if macros else ""))
 
-    # Insertion delay and skew by clock, with the registers that cross from the other clock
+    # Insertion delay and skew by clock over every leaf, with the registers that cross from
+    # the other clock
     for clock in CLOCKS:
         own = [leaf["nominal"] for leaf in leaves if leaf["clock"] == clock]
-        own_registers = [leaf["nominal"] for leaf in leaves if leaf["clock"] == clock and leaf["kind"] != "macro"]
         if not own:
             judge.fault("structure", corner, f"no leaves on {clock}")
             continue
@@ -171,7 +170,7 @@ def judge_corner(judge, corner, gates, leaves):
             judge.fault("structure", corner, f"no register of the other clock crosses into {clock}")
         judge.item("insertion", f"{corner} {clock}", max(own), INSERTION_MAX,
                    f"{len(own)} leaves, min {min(own):.1f}, mean {statistics.fmean(own):.1f}")
-        together = own_registers + crossing
+        together = own + crossing
         judge.item("skew", f"{corner} {clock}", max(together) - min(together), SKEW_MAX,
                    f"{min(together):.1f} to {max(together):.1f}, with {len(crossing)} crossing registers "
                    f"of the other clock")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the last layout stage to no router rule violation and no negative slack, unless signoff/pending lists it."""
+"""Hold the last layout stage to no router rule violation and no negative slack, unless tb/pending lists it."""
 import re
 import sys
 from pathlib import Path

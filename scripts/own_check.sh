@@ -1,12 +1,12 @@
 #!/bin/bash
 # Own check against the open items
 
-# Run one of the project's own checks, named by its key in signoff/pending. A miss that
+# Run one of the project's own checks, named by its key in tb/pending. A miss that
 # the file lists counts as open, and a pass that it still lists counts as a failure, so
 # that no row outlives its miss.
 key=$1
 shift
-pending=${PENDING:-signoff/pending}
+pending=${PENDING:-tb/pending}
 if [ ! -f "$pending" ]; then
   echo "own check $key: FAIL, $pending is missing"
   exit 1

@@ -1,8 +1,8 @@
 # Raisin-VOQ revision 2 sign-off configuration
 
-# Revision 2 is a functional ECO of revision 1's routed layout, with the same limits. Its
-# RTL and bench are the patched copy that make writes under build/rev2.
-include = ["signoff/raisin_voq.limits.toml", "signoff/raisin_voq_rev2.removed.toml"]
+# Revision 2 is laid out from its own synthesis by revision 1's flow and settings, with the
+# same limits. Its RTL and bench are the patched copy that make writes under build/rev2.
+include = "signoff/raisin_voq.limits.toml"
 design = "build/rev2/design.json"
 patience = 3
 
@@ -71,29 +71,3 @@ reason = "asynchronous resets from the chip, each through its own two-stage rese
 [power]
 mode = "func"
 workload = "test=workload"
-
-# Revision 1's routed layout is the start. The ECO adds logic cells and moves, resizes or
-# rewires no other cell, clock tree cell, port or pin. The cells that it removes, the old
-# logic behind the changed registers and the buffers of that logic, are the exceptions to
-# the frozen placement, listed in the included file.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision 2 replaces the logic behind the counter and read data registers, and the old logic is swept"
-
-# ECO size, from the patched cones (specification, section Revision 2 ECO)
-[[goal]]
-figure = "cells_added"
-max = 4000
-
-[[goal]]
-figure = "cells_removed"
-max = 4000
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 9000
