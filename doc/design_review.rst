@@ -3,17 +3,18 @@ Raisin-VOQ Design Review
 ========================
 
 The plan was reviewed before design work against the requirements, by working
-concrete cases through it and recomputing its budgets. Findings DR1 to DR11 come
-from the first review and R2-1 to R2-5 from a second one. RV2-1 to RV2-10 come
-from a review of the revision 2 text of Raisin-VOQ Interface (section Revision
-2) against the requirements, before its patch was written. G-1 to G-8 come from a review of Raisin-VOQ Specification, section Speed grade 1.2 GHz, against
-the requirements, before the grade's layout work. P-1 to P-12 come from a
-review of the port repairs of revision 2 (the read buffer's fifth entry, the
+concrete cases through it and recomputing its budgets. Findings DR1 to DR11
+come from the first review and R2-1 to R2-5 from a second one. RV2-1 to RV2-10
+come from a review of the revision 2 text of Raisin-VOQ Interface (section
+Revision 2) against the requirements, before its patch was written. G-1 to G-8
+come from a review of Raisin-VOQ Specification, section Speed grade 1.2 GHz,
+against the requirements, before the grade's layout work. P-1 to P-12 come from
+a review of the port repairs of revision 2 (the read buffer's fifth entry, the
 crossbar's parked connections, the matcher's live egress rule and the SRAM
-clock), in the Specification and the Interface, against the requirements. All findings held
-against the plan, and the plan was fixed as shown. The runs named below are
-those of Raisin-VOQ Specification, section Verification, and the Murphi models
-are described in the document Protocol models.
+clock), in the Specification and the Interface, against the requirements. All
+findings held against the plan, and the plan was fixed as shown. The runs named
+below are those of Raisin-VOQ Specification, section Verification, and the
+Murphi models are described in the document Protocol models.
 
 .. list-table::
    :header-rows: 1

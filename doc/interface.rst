@@ -209,14 +209,14 @@ Ingress ports
 Beats and flits
 ---------------
 
-A beat is transferred in each cycle in which ``ing_valid[i]`` is high. A flit is
-16 beats, and ``ing_valid`` may be low between beats of a flit. Beat 0 has
+A beat is transferred in each cycle in which ``ing_valid[i]`` is high. A flit
+is 16 beats, and ``ing_valid`` may be low between beats of a flit. Beat 0 has
 ``ing_sof`` high and carries ``ing_egress`` (0 to 7) and ``ing_class``, which
 are ignored on other beats.
 
-Only the block's beat count decides the position in a flit. ``ing_sof`` is
-read only when no flit is open. A flit is open from its beat 0 until its beat 15
-has been received.
+Only the block's beat count decides the position in a flit. ``ing_sof`` is read
+only when no flit is open. A flit is open from its beat 0 until its beat 15 has
+been received.
 
 Credits
 -------
@@ -228,12 +228,11 @@ One pulse of ``ing_credit[i]``, high for one cycle, returns one flit slot.
   both ``CREDIT_LIMIT[i]`` as seen by the core and the number of free slots. It
   returns at most one credit per cycle, and none while ``ing_up`` is low.
 * Credits outstanding in cycle t are the credits returned since ``ing_up``
-  rose, up to cycle t, minus the flits whose beat 0 was on the pins from then up
-  to cycle t-2, and not below 0. They are 0 while ``ing_up`` is low. In the number
-  of free slots, a flit's slot counts as taken from the cycle in which its start
-  is counted. With the limit
-  binding, the credit that a flit start frees therefore comes three cycles
-  after its beat 0.
+  rose, up to cycle t, minus the flits whose beat 0 was on the pins from then
+  up to cycle t-2, and not below 0. They are 0 while ``ing_up`` is low. In
+  the number of free slots, a flit's slot counts as taken from the cycle in
+  which its start is counted. With the limit binding, the credit that a flit
+  start frees therefore comes three cycles after its beat 0.
 * Port i has 32 slots. A slot is taken by a flit's beat 0 and freed after the
   flit's last word has been read from the SRAM, or when the flit is discarded.
 * The sender starts with no credits each time ``ing_up`` rises. It may start a
@@ -251,9 +250,10 @@ ing_up
 ------
 
 ``ing_up[i]`` changes only at a flit boundary. At edge t+1 it takes the value
-of ``PORT_ENABLE`` bit i as seen by the core in cycle t if, counting the beat on
-the pins in cycle t, no flit is open. Otherwise it keeps its value. It is low
-during a core reset and follows this rule from the end of it (section Resets).
+of ``PORT_ENABLE`` bit i as seen by the core in cycle t if, counting the beat
+on the pins in cycle t, no flit is open. Otherwise it keeps its value. It is
+low during a core reset and follows this rule from the end of it (section
+Resets).
 
 When the bit is cleared by a write that takes effect at edge E, ``ing_up``
 therefore falls in the cycle after the beat 15 that closes the open flit, or in
@@ -277,10 +277,10 @@ Beats
 
 ``egr_valid[j]`` high in cycle t delivers one beat in cycle t, and downstream
 always takes it. ``egr_sof`` marks beat 0 and is low whenever ``egr_valid`` is
-low. ``egr_class`` gives the flit's class on every beat of the flit, with a flit
-that arrived with class 3 delivered as class 1. ``egr_data`` and ``egr_class``
-have no defined value while ``egr_valid`` is low. Beats of one flit are never
-interleaved with another flit on one egress port.
+low. ``egr_class`` gives the flit's class on every beat of the flit, with a
+flit that arrived with class 3 delivered as class 1. ``egr_data`` and
+``egr_class`` have no defined value while ``egr_valid`` is low. Beats of one
+flit are never interleaved with another flit on one egress port.
 
 Once beat 0 of a flit has left, ``egr_valid`` is low between beats of the flit
 only in the cycle after a cycle with ``egr_pause`` high, or while the next beat
@@ -402,21 +402,21 @@ Bits that the table does not name read 0.
 E-3, where E is the core_clk edge that completes the AR handshake.
 
 The counters are 32 bits and wrap. The event of ``RX_COUNT[i]`` is the cycle of
-beat 15 on the ingress pins, and that of ``TX_COUNT[j]`` the cycle of beat 15 on
-the egress pins. A flit dropped for want of a slot is not counted. An event is
-seen by any read whose AR handshake completes at least 8 core cycles after
+beat 15 on the ingress pins, and that of ``TX_COUNT[j]`` the cycle of beat 15
+on the egress pins. A flit dropped for want of a slot is not counted. An event
+is seen by any read whose AR handshake completes at least 8 core cycles after
 it. A read closer to it returns the old or the new value, never a mix. Several
 events for one counter in one cfg cycle are all counted.
 
 Revision 2
 ----------
 
-Revision 2 differs from revision 1 in two ways. ``ID`` reads 0x52560002, so that
-software can tell the two apart, and a write to a counter clears it (access WC,
-write to clear, in the table). In revision 1 the counters are read-only like
-``ID``, and a write to them is ignored. The count edges and read timing given
-below hold in both revisions. They are stated here because the clear needs
-them, and they make a read of ``RX_COUNT`` or ``TX_COUNT`` exact.
+Revision 2 differs from revision 1 in two ways. ``ID`` reads 0x52560002, so
+that software can tell the two apart, and a write to a counter clears it
+(access WC, write to clear, in the table). In revision 1 the counters are
+read-only like ``ID``, and a write to them is ignored. The count edges and read
+timing given below hold in both revisions. They are stated here because the
+clear needs them, and they make a read of ``RX_COUNT`` or ``TX_COUNT`` exact.
 
 A write clears a counter when ``awaddr[11:2]`` selects ``RX_COUNT[i]``,
 ``TX_COUNT[j]`` or ``DISCARD_COUNT[j]``. ``wdata`` is ignored, and so is
@@ -557,8 +557,8 @@ Resets
        AXI4-Lite port
 
 Both clocks must run during a reset. Each reset input is asynchronous and is
-sampled by a synchronizer, so in the rules below edge 1 is the first edge of its
-domain's clock at least a setup time after the input changes. An input that
+sampled by a synchronizer, so in the rules below edge 1 is the first edge of
+its domain's clock at least a setup time after the input changes. An input that
 changes closer to an edge moves the rules by one edge.
 
 Core reset
@@ -695,8 +695,9 @@ sustained rate. An uncontended flit takes at most 15 cycles from its first beat
 in (``ing_valid`` with ``ing_sof``) to its first beat out (``egr_valid`` with
 ``egr_sof``), counted as the cycle out minus the cycle in. A flit is
 uncontended when no earlier flit from its ingress is still to leave, its beats
-0 and 1 come in consecutive cycles, and its egress is up, not paused and has no other flit held
-for it or leaving. Traffic between other ports does not contend with it.
+0 and 1 come in consecutive cycles, and its egress is up, not paused and has no
+other flit held for it or leaving. Traffic between other ports does not contend
+with it.
 
 The matcher needs time to reach the sustained rate after a change that lines
 many ports up at once. With every ingress backlogged for every egress and all

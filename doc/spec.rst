@@ -4,15 +4,15 @@ Raisin-VOQ Specification
 
 Raisin-VOQ is the virtual-output-queue buffer and 8x8 crossbar of an eight-port
 CXL fabric switch. Each port runs at x4 and 32 GT/s and carries 256-byte flits
-with port-based routing, which the block sees as sixteen 128-bit beats, one beat
-per cycle each way. Flits from the eight ingress ports are stored in SRAM beside
-their port, queued by egress port and ordering class, matched to egress ports by
-an iterative round-robin matcher, and moved through a registered 128-bit
-crossbar into eight egress queues built from flip-flops. The block is
+with port-based routing, which the block sees as sixteen 128-bit beats, one
+beat per cycle each way. Flits from the eight ingress ports are stored in SRAM
+beside their port, queued by egress port and ordering class, matched to egress
+ports by an iterative round-robin matcher, and moved through a registered
+128-bit crossbar into eight egress queues built from flip-flops. The block is
 implemented in ASAP7 at a 1.1 GHz core clock as one flat level, ``raisin_voq``,
-of about 106,000 synthesized cells with its 16 SRAM macros (section Sizing).
-A speed grade of revision 2 at a 1.2 GHz core clock is described in section
-Speed grade 1.2 GHz.
+of about 106,000 synthesized cells with its 16 SRAM macros (section Sizing). A
+speed grade of revision 2 at a 1.2 GHz core clock is described in section Speed
+grade 1.2 GHz.
 
 What you see at the ports and registers, with its cycle rules, is given in the
 document Raisin-VOQ Interface. Cycle numbers here follow its section Cycle
@@ -116,19 +116,23 @@ most every second cycle, so one staging register is enough.
 
 A slot is taken by the flit's beat 0 and returned to the free list when the
 flit's last word has been read or the flit is discarded. The flit is linked
-into VOQ (egress, class) when word 0 is written, so it can be matched before its
-last beat arrives (cut-through). A flit that arrives with class 3 is stored as
-non-posted.
+into VOQ (egress, class) when word 0 is written, so it can be matched before
+its last beat arrives (cut-through). A flit that arrives with class 3 is stored
+as non-posted.
 
 The read engine serves one running flit at a time. It reads word k in a read
 cycle only after word k has been written, so a flit behind a slow sender leaves
 with gaps. The macro's read data is valid for one cycle only, so the engine
 passes bits 127 to 0 on at once and holds bits 255 to 128 for the next cycle.
-Beats wait in a small buffer and are loaded into the crossbar input register
-(``xi_valid``, ``xi_data``, ``xi_sof``, ``xi_last``, ``xi_class``,
+Beats wait in a buffer of five entries and are loaded into the crossbar input
+register (``xi_valid``, ``xi_data``, ``xi_sof``, ``xi_last``, ``xi_class``,
 ``xi_egress``). That register is taken when the crossbar raises ``xi_taken``
-and can be loaded again in the same cycle. A read is issued only when the buffer
-has room, judged from registered state. No beat is lost or repeated.
+and can be loaded again in the same cycle. A read is issued only when at most
+four of the six places (the input register and the five entries) are taken or
+promised to a read in flight, judged from registered state. A flit that waits
+in the input register, for its connection or behind a pause, therefore has five
+or six beats at hand when it moves again, and the next read goes out in time in
+either phase, so the flit leaves without a gap. No beat is lost or repeated.
 
 The ``sram_256x128`` wrapper comes with a simulation model written for the
 project, in which a write replaces the word and read data is valid for one
@@ -140,8 +144,8 @@ Completion ordering
 
 A completion is held behind every posted flit from the same ingress port to the
 same egress port that arrived before it. Each ingress manager keeps, for each
-egress, 7-bit counts of posted flits enqueued and dequeued. A completion records
-the enqueue count when it is linked, and it is eligible when
+egress, 7-bit counts of posted flits enqueued and dequeued. A completion
+records the enqueue count when it is linked, and it is eligible when
 
    (dequeue count - record) mod 128 < 64
 
@@ -149,8 +153,8 @@ so the compare is signed. A posted flit that is discarded counts as dequeued.
 The record is at most 32 ahead of the dequeue count, because only 32 flits can
 be held, and at most about 32 behind it, so the signed difference never wraps.
 An equality test would stall a completion when a later posted flit overtakes
-it, and an unsigned compare would fail at wrap. Posted and non-posted flits wait
-behind no other class.
+it, and an unsigned compare would fail at wrap. Posted and non-posted flits
+wait behind no other class.
 
 The ingress manager registers its requests, one bit per egress, set when that
 egress is enabled and some class head for it is eligible. When the matcher
@@ -164,8 +168,8 @@ Crossbar
 --------
 
 For each egress e the crossbar keeps a current source (``cur_src``,
-``cur_valid``) and a next source (``nxt_src``, ``nxt_valid``). A connection from
-the matcher becomes current at once if there is no current source, and
+``cur_valid``) and a next source (``nxt_src``, ``nxt_valid``). A connection
+from the matcher becomes current at once if there is no current source, and
 otherwise next. The crossbar output register of e loads the beat in the input
 register of its current source when that beat is valid, addressed to e, and
 ``hold[e]`` is low, and it then raises ``xi_taken`` for that ingress. When it
@@ -176,6 +180,23 @@ clears the matcher's pending connection for e.
 ``egr_can_match[e]`` is set when there is no next source and either no current
 source or a current flit with at most 8 beats left and ``hold[e]`` low. A
 connection stalled by a full egress queue is therefore never near its end.
+
+A current source can be connected before it has delivered beat 0, because an
+ingress is offered near the end of its running flit. If that flit then stops
+behind a pause on its own egress, the input register holds its beats and the
+new connection cannot start. The crossbar parks such a connection: when the
+current source has delivered no beat of its flit and its input register holds a
+beat for another egress whose ``hold`` is high, the source moves into the park
+mask of e (``park_mask``, one bit per ingress) and e is free for the next
+source or a new match. A parked source resumes as the current source, ahead of
+the next source, when e is free and its input register shows beat 0 for e. It
+also takes the place of a current source that has delivered no beat and is not
+ready, which is parked in turn. ``egr_switched`` pulses only for connections
+from the matcher, and a parked flit counts as granted to e for ``egr_up``. A
+parked source is not parked again, because it resumes only once its input
+register shows beat 0 for e. An ingress is offered for a match only while its
+input register is not stalled, so each ingress has at most one granted flit
+that has not started at its egress.
 
 The 1,024 bits of the eight input registers run west to east through the
 band, and the output multiplexers sit at the east side of the band next to the
@@ -201,16 +222,17 @@ connection stalls, and so does the read engine behind it, after 2 beats with
 ``OQ_DEPTH`` of 2 and after 9 with 9.
 
 ``egr_up`` follows the rule in Raisin-VOQ Interface, section Egress ports. It
-uses the pending connection from the matcher, the current and next sources from
-the crossbar, the crossbar output register and the FIFO. ``tx_event`` is a
-pulse two cycles long when beat 15 is on the pins.
+uses the pending connection from the matcher, the current, next and parked
+sources from the crossbar, the crossbar output register and the FIFO.
+``tx_event`` is a pulse two cycles long when beat 15 is on the pins.
 
 Uncontended latency
 -------------------
 
 The table follows the first beat of a flit through an idle block, with the
 sender sending its beats back to back. Each row is one register edge, and the
-latency is the cycle of the first beat out minus the cycle of the first beat in.
+latency is the cycle of the first beat out minus the cycle of the first beat
+in.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +301,9 @@ In each iteration:
 
 * Ingress i takes part when its registered ``can_match`` is set and the
   matcher holds no pending connection for it. ``can_match`` is set when the
-  ingress has no pending flit and its read engine is idle, or has at most 8
-  beats of its running flit left to load into the crossbar input register and
-  is not stalled.
+  ingress has no pending flit, its crossbar input register is not stalled,
+  and its read engine is idle or has at most 8 beats of its running flit left
+  to load into that register.
 * Egress e takes part when it is enabled, not paused (``egr_pause_q``), its
   ``egr_can_match`` is set, and the matcher holds no pending connection for it.
 * Each egress that takes part grants, among the ingress ports that take part
@@ -298,31 +320,40 @@ In each iteration:
 
 The pending connection of an ingress is cleared by its ``pend_started``, and
 that of an egress by ``egr_switched``. Each port therefore holds at most one
-pending connection, and a granted connection moves one whole flit before it is
-released. A request registered at edge t is seen by the iteration in cycle t, so
-a new request joins the next iteration.
+pending connection. A granted connection moves one whole flit before it is
+released, unless the crossbar parks it before its beat 0 (section Crossbar),
+and it then resumes later with the whole flit. A request registered at edge t
+is seen by the iteration in cycle t, so a new request joins the next iteration.
 
 Anti-starvation. For each ingress and egress pair the matcher counts the
-cycles in which the request stands while the egress is enabled and not paused.
-The count restarts when the request is accepted or drops, and is held at 0
-while the egress is paused or disabled. When a count reaches 1,024 the ingress
-holds out for that egress. It withdraws its requests to every other egress, so
-that no egress wastes a grant on it, until the request is accepted or its count
-restarts. An ingress whose counts have reached 1,024 for several egress ports
-requests all of them and accepts among them by round robin. At full load a
-request waits about eight flit times (128 cycles), far below the threshold, so
-the hold does not cost throughput, and a paused egress cannot hold an ingress
-back from other egress ports.
+cycles in which the request stands while the egress is enabled and live. An
+egress is live while it is not paused and either moves a beat into its output
+register (``xo_valid``) or can take part in a match (``egr_can_match``). The
+count restarts when the request is accepted or drops or the egress is
+disabled, and it stops while the egress is not live. When a count reaches
+1,024 the ingress holds out for that egress. It withdraws its requests to every
+other egress, so that no egress wastes a grant on it, until the request is
+accepted or its count restarts. Once the egress has not been live for 63 cycles
+in a row, behind a long pause or a connection that waits on a slow sender or
+on a source that cannot deliver, the hold is released, and it is taken again
+in the cycle after the egress is live. Shorter spells keep the hold, because an
+ingress that took a flit for another egress in each of them could be busy
+whenever its egress can match. An ingress whose counts have reached 1,024 for
+several egress ports requests all of them and accepts among them by round
+robin. At full load a request waits about eight flit times (128 cycles), far
+below the threshold, so the hold does not cost throughput, and neither a paused
+egress nor a stuck connection holds an ingress back from other egress ports
+for more than 63 cycles.
 
 
 Credits, enables and discards
 =============================
 
-Each ingress manager keeps a count of credits outstanding at the sender,
-raised by each credit returned and lowered by each flit started, and not
-below 0. It returns a credit, at most one per cycle, while ``ing_up`` is high
-and the count is below both the credit limit and the number of free slots. The
-count is 0 while ``ing_up`` is low. This one rule covers the first credits after
+Each ingress manager keeps a count of credits outstanding at the sender, raised
+by each credit returned and lowered by each flit started, and not below 0. It
+returns a credit, at most one per cycle, while ``ing_up`` is high and the count
+is below both the credit limit and the number of free slots. The count is 0
+while ``ing_up`` is low. This one rule covers the first credits after
 ``ing_up`` rises, slots still full when a port is enabled again, and a limit
 changed while traffic flows. The exact rule is in Raisin-VOQ Interface, section
 Credits.
@@ -335,13 +366,13 @@ flits already granted to it are delivered in full.
 For each egress e that is disabled, each ingress manager discards the heads of
 its VOQs for e once they are fully received, and frees their slots. The order
 among the classes must be fair, so that no fully received head is passed over
-while later flits of another class are discarded (see Protocol models). The
-RTL takes the classes in turn and discards a completion head whether or not it
-is eligible. It makes at most one discard every two cycles, and none in a cycle
-in which it processes an accept. Each discard raises ``disc_event`` for two
-cycles with the egress number on ``disc_egress``, so each one is seen by exactly
-one cfg_clk edge. The register block adds, for each egress, the number of
-ingress ports reporting a discard for it at that edge.
+while later flits of another class are discarded (see Protocol models). The RTL
+takes the classes in turn and discards a completion head whether or not it is
+eligible. It makes at most one discard every two cycles, and none in a cycle in
+which it processes an accept. Each discard raises ``disc_event`` for two cycles
+with the egress number on ``disc_egress``, so each one is seen by exactly one
+cfg_clk edge. The register block adds, for each egress, the number of ingress
+ports reporting a discard for it at that edge.
 
 ``rx_event`` is a pulse two cycles long when beat 15 of a stored flit is
 received.
@@ -350,17 +381,17 @@ received.
 Register block
 ==============
 
-The register block is an AXI4-Lite slave on the ungated cfg_clk branch. It holds
-``PORT_ENABLE``, the eight credit limits and the 24 counters, and it reads
-``ing_up`` and ``egr_up`` for ``PORT_STATUS``. The map and the handshake rules
-are in Raisin-VOQ Interface, section Registers. The counters live in cfg_clk and
-add the event pulses sampled at each cfg_clk edge.
+The register block is an AXI4-Lite slave on the ungated cfg_clk branch. It
+holds ``PORT_ENABLE``, the eight credit limits and the 24 counters, and it
+reads ``ing_up`` and ``egr_up`` for ``PORT_STATUS``. The map and the handshake
+rules are in Raisin-VOQ Interface, section Registers. The counters live in
+cfg_clk and add the event pulses sampled at each cfg_clk edge.
 
 In revision 2 a write to a counter word clears the counter. The write decode
 selects the counter, which then loads the events sampled at the clear edge
 instead of adding them, so no event is lost. The clear adds no register, and
-``ID`` is a constant of the read multiplexer. Section Revision 2 ECO describes
-how the change is made on the routed layout of revision 1.
+``ID`` is a constant of the read multiplexer. Section Revision 2 layout
+describes how revision 2 is built.
 
 
 Clocks and modes
@@ -416,8 +447,8 @@ selects scan_clk while ``test_mode`` is 1. The muxes are built from kit cells
 inside the ``clock_mux`` wrapper, so that synthesis keeps one known arc per
 clock. The muxed core clock feeds a trunk to 17 regional gates, placed as a
 cluster beside the root. Each gate is an ASAP7 integrated clock gate with its
-test enable tied to ``scan_en``. Finer gates inferred by synthesis may sit below
-them.
+test enable tied to ``scan_en``. Finer gates inferred by synthesis may sit
+below them.
 
 .. list-table::
    :header-rows: 1
@@ -547,9 +578,12 @@ are open.
      - kept
 
 A cfg reset disables all ports, so flits held for any egress that was not
-granted are discarded and counted once the reset has ended. Counter events
-during the cfg reset are not counted. Counter events in the two core cycles
-before the core flops are reset may be lost.
+granted are discarded, one every two core cycles at each ingress, from the
+start of the reset until none is left. Only discards from cfg edge 4 after the
+reset reach ``DISCARD_COUNT`` (Raisin-VOQ Interface, section Resets), so those
+made earlier are lost and those of a longer backlog are counted. Other counter
+events during the cfg reset are not counted either. Counter events in the two
+core cycles before the core flops are reset may be lost.
 
 Both resets together clear both columns. They may be released in either order.
 All ports stay down until ``PORT_ENABLE`` is written. If cfg_rst_n is released
@@ -632,9 +666,9 @@ Macros
 ------
 
 The macros form eight columns, one per ingress port, each with one macro flush
-with the north edge (word bits 127 to 0) and one flush with the south edge (bits
-255 to 128). Columns are paired face to face around an 8 um channel that holds
-both columns' pins, and the four pairs abut one another, ports 0 and 1
+with the north edge (word bits 127 to 0) and one flush with the south edge
+(bits 255 to 128). Columns are paired face to face around an 8 um channel that
+holds both columns' pins, and the four pairs abut one another, ports 0 and 1
 westmost. Each macro is turned so that its clock pin is next to the band.
 
 .. list-table::
@@ -697,12 +731,12 @@ Regions
 
 The west strip, 20 um wide, holds the ingress input registers. The east strip,
 64 um wide, holds the egress queues, which the plan sized at depth 8 to about
-7,400 um2, or 48% of it. The band between the macro rows, 72 um tall, holds each ingress
-manager beside its column, the matcher at the center, the crossbar with its
-output multiplexers at the east side, ``clock_root`` at the top center below
-the clock pins, and ``reg_block`` at the bottom center below the matcher. The
-1,024 crossbar bits need 1,024 horizontal tracks across the band, which offers
-1,500 on M4 and 1,125 on M6.
+7,400 um2, or 48% of it. The band between the macro rows, 72 um tall, holds
+each ingress manager beside its column, the matcher at the center, the crossbar
+with its output multiplexers at the east side, ``clock_root`` at the top center
+below the clock pins, and ``reg_block`` at the bottom center below the matcher.
+The 1,024 crossbar bits need 1,024 horizontal tracks across the band, which
+offers 1,500 on M4 and 1,125 on M6.
 
 Pins
 ----
@@ -766,36 +800,46 @@ Clock tree
 
 The trunk runs from the pins down the channel of pair 2 to the root and is
 built by script from placed buffers: one strong buffer in the middle of the
-gate cluster drives all 17 regional gates. The channel has no cell rows, so
-the test multiplexers stay at the root, and the pin's 88 um wire to them is
-driven by the parent. The test multiplexers, the trunk and every buffer of the
-tree are SLVT cells, which took about 13% off the insertion delay at SS (run 015) for a
-fraction of a percent of the cells. The regional gates are the SLVT ICG of
-drive 5. Their enable setup at SS is about 6 ps shorter than the LVT cell's,
+gate cluster drives all 17 regional gates. The channel has no cell rows, so the
+test multiplexers stay at the root, and the pin's 88 um wire to them is driven
+by the parent. The test multiplexers, the trunk and every buffer of the tree
+are SLVT cells, which took about 13% off the insertion delay at SS (run 015)
+for a fraction of a percent of the cells. The regional gates are the SLVT ICG
+of drive 5. Their enable setup at SS is about 6 ps shorter than the LVT cell's,
 and the drive keeps the edge at the haul buffers of a gate with seven hauls
 within the slew limit. Each gate's enable is driven by an SLVT OR gate.
 
 Below each gate the tree is built by script in two levels, from the registers
-up. The registers are cut into compact groups of at most 40, no wider than
-40 um, by halving along the longer side, and each group gets a leaf buffer at
-its center. The leaf buffers are grouped the same way, at most 12 to a group
-and no wider than 60 um, under middle buffers. An ingress port's registers
-spread from the west edge over its SRAM column to the crossbar, so its middle
-buffers form several groups, at most 8 to a group and no wider than 100 um.
-Each group gets a tap beside it and a haul on wide M5 to M7 wires from a buffer
-beside the gate, with a repeater halfway on a haul longer than 120 um. The
-ungated core branch and cfg_clk get the same levels and hauls from their own
-heads, because their registers spread over the die too. The clock tree
-builder's own binary trees took four levels and 170 ps to 190 ps at SS below
-an ingress tap (run 010), where the tap, middle and leaf buffers of the two
-levels took about 105 ps in LVT (run 013).
+up. The registers are cut into compact groups of at most 40, no wider than 40
+um, by halving along the longer side, and each group gets a leaf buffer at its
+center. The leaf buffers are grouped the same way, at most 12 to a group and no
+wider than 60 um, under middle buffers. An ingress port's registers spread from
+the west edge over its SRAM column to the crossbar, so its middle buffers form
+several groups, at most 8 to a group and no wider than 100 um. Each group gets
+a tap beside it and a haul on wide M5 to M7 wires from a buffer beside the
+gate, with a repeater for each 120 um of a haul after the first, at equal
+steps. The ungated core branch and cfg_clk get the same levels and hauls from
+their own heads, because their registers spread over the die too. The clock
+tree builder's own binary trees took four levels and 170 ps to 190 ps at SS
+below an ingress tap (run 010), where the tap, middle and leaf buffers of the
+two levels took about 105 ps in LVT (run 013).
 
-Each SRAM is clocked by a buffer of its own beside its clock pin, driven from
-the tap net of the nearest middle buffer of its region. It is therefore
-clocked at the time of the middle buffers' outputs, one buffer ahead of the
-registers of its region. The macro's hold time of 50 ps otherwise needs two or
-three hold buffers on each data input at FF, and its 50 ps setup time leaves
-room on the write paths, which start at registers beside the column.
+Each SRAM is clocked through buffers of its own from the tap net of the
+nearest middle buffer of its region. In revision 1 one buffer
+(``clock_sram``) beside the clock pin clocks the macro at the time of the
+middle buffers' outputs, one buffer ahead of the registers of its region. In
+revision 2 that buffer sits beside the middle buffer, so that the tap net keeps
+no long branch, and drives a second one beside the clock pin
+(``clock_sram_delay``, ``BUFx8_ASAP7_75t_SL``). The second buffer adds about
+24 ps at SS and 14 ps at FF and brings the macro clock pins inside the
+registers' window, so the skew counted over every sink, SRAM clock pins
+included, meets 60 ps (41.1 ps at SS, run 035). Revision 1's layout keeps the
+single buffer, and its skew over every sink is 81.6 ps at SS. The macro's hold
+time of 50 ps needs hold buffers on the data inputs at FF, 3,714 on 1,566
+inputs in revision 2 against 1,200 on 752 in revision 1. Clocking the macro as
+a register would need two or three on each input. Its 50 ps setup time leaves
+room on the write paths, which start at registers beside the column, and the
+read paths keep at least 190 ps at SS at 1.1 GHz.
 
 Scan chains are reordered after the tree so that registers of one leaf buffer
 follow each other, and so do leaf buffers of one middle buffer and middle
@@ -805,15 +849,15 @@ their common point, the fewer hold buffers the shift mode needs.
 
 The taps are balanced to one insertion delay with delay buffers at the tree
 stage and again on the global routes. After detailed routing the ECO stage
-balances every middle buffer to the slowest one on the extracted wires, which
-brings the skew within its target, and then repairs hold, setup and slew.
-Slew repair there treats ``scan_en`` and ``test_mode`` as free, because case
-analysis holds them constant in both modes and the timer would give their
-nets no edge. The
-project's clock report gives trunk arrival at each gate, gate-to-leaf delay,
-insertion delay and skew per region at the slow, fast and typical corners.
-Its figures are nominal arrivals, the mean of the early and late arrival under
-the 5% derates.
+balances the middle buffers on the extracted wires, which brings the skew
+within its target, and then repairs hold, setup and slew. In revision 1 every
+middle buffer is raised to the slowest one. In revision 2 they are raised to
+the 90th percentile of their means, because a few slow middle buffers on long
+hauls would otherwise delay every other one by up to 18 ps, which moves the
+mean leaf arrival from which the port budgets count. Revision 2 also groups
+middle buffers under a tap within 80 um instead of 100 um, since one middle
+buffer 100 um from its tap read 61.5 ps at SS. Both changes came from
+revision 2's first layouts (run 035).
 
 The flit inputs keep their budget from the mean register arrival with a
 minimum input delay of 0, so the input ports carry more hold buffers than any
@@ -870,11 +914,11 @@ Power grid
 The grid uses the M1 and M2 cell rails, M5 and M6 straps across the whole core
 (over the macros too, where M5 reaches their M4 supply pins), M7 straps that
 join M6 to M8 (M6 and M8 both run horizontally, so they cannot meet without
-them), and M8 and M9 straps that are the block's supply pins. Static IR drop is at most 3% of each
-rail (21 mV at the nominal 0.7 V), with 4 mW for each SRAM macro, about 5.7 mA
-each and 91 mA for the 16. The block is one level, so it takes the whole 3%,
-from the M8 and M9 pins to each cell and macro. Figures that rest on the
-macro's abstract model are estimates.
+them), and M8 and M9 straps that are the block's supply pins. Static IR drop is
+at most 3% of each rail (21 mV at the nominal 0.7 V), with 4 mW for each SRAM
+macro, about 5.7 mA each and 91 mA for the 16. The block is one level, so it
+takes the whole 3%, from the M8 and M9 pins to each cell and macro. Figures
+that rest on the macro's abstract model are estimates.
 
 
 Cell mix
@@ -887,13 +931,12 @@ Synthesis maps to LVT cells, and timing repair may use SLVT cells for at most
 Scan
 ====
 
-After the floorplan all flops are swapped for ASAP7 scan flops (``SDFH``,
-which have output QN only), and after global placement the flops are stitched by
+After the floorplan all flops are swapped for ASAP7 scan flops (``SDFH``, which
+have output QN only), and after global placement the flops are stitched by
 location into 16 chains, ``scan_in[k]`` to ``scan_out[k]``, numbered from west
 to east by where each chain starts. Fifteen chains hold the core_clk flops,
 gated and ungated, and one holds the cfg_clk flops (chain 2 in the current
-layout).
-Chains are balanced in length within each domain. No chain ends on a
+layout). Chains are balanced in length within each domain. No chain ends on a
 synchronizer's first stage. The macros are not in the chains. In the RTL the
 scan ports exist, ``scan_in`` is unread and ``scan_out`` is tied low.
 
@@ -917,14 +960,21 @@ accepted range, which gave 105,606 cells and 25,858 registers. The planned
 size of 85,000 placed cells is not reached at any depth, and nothing is
 removed from the function to reach it. The run records give the figures.
 
+Revision 2 synthesizes to 108,860 cells with 27,066 registers, 3,254 cells
+more than revision 1, mostly the read buffer's fifth entry (135 registers in
+each ingress manager) and its wider multiplexers. At the same starting
+utilization its outline is 63,424 um2 against revision 1's 62,235 um2, and
+the layout has 135,091 cells after repair (run 035). The table below counts
+revision 1.
+
 Cells by unit
 -------------
 
 The table counts the registers and cells of each unit in the synthesized
 netlist of the frozen RTL at ``OQ_DEPTH`` 2, which has the 105,606 cells that
-runs 002 and 006 report (105,590 standard cells and the 16 macros). It was generated by ``scripts/unit_sizes.py`` from
-that netlist, which the script reads with the Liberty files of its cells
-(``--netlist`` and ``--liberty``).
+runs 002 and 006 report (105,590 standard cells and the 16 macros). It was
+generated by ``scripts/unit_sizes.py`` from that netlist, which the script
+reads with the Liberty files of its cells (``--netlist`` and ``--liberty``).
 
 Synthesis keeps the RTL name of every flop, macro and clock-root cell (for
 example ``g_port[3].u_ingress.u_voq.head[5][2][0]``), and these are counted by
@@ -1017,107 +1067,39 @@ with the nearest one that drives it. The tie cell and the 20 buffers that hold
 Each ingress manager comes to 2,434 registers and about 9,700 cells with its
 two macros, so the eight of them hold 73% of the cells. The planned size is
 therefore corrected to about 106,000 synthesized cells, the 16 macros among
-them (105,606 at ``OQ_DEPTH`` 2). The flow swaps every register for a scan flop and
-adds clock trees and buffers, and the final layout holds 128,050
-cells (run 021).
+them (105,606 at ``OQ_DEPTH`` 2). The flow swaps every register for a scan flop
+and adds clock trees and buffers, and the final layout holds 128,050 cells (run
+021).
 
 
-Revision 2 ECO
-==============
+Revision 2 layout
+=================
 
-Revision 2 is made as a functional ECO of revision 1's routed layout, which
-stays as it is: its RTL, bench, constraints and flow scripts are unchanged, and
-``make`` rebuilds its database. The RTL and bench changes are one patch,
-``eco/revision2.patch``, which make applies to a copy of the sources under
-``build/rev2/src``. The ECO then runs as scripted steps on revision 1's
-``final.odb``, each with a checkpoint in ``build/rev2``.
+Revision 2 is revision 1's RTL and bench with two patches, which make applies
+in turn to a copy of the sources under ``build/rev2/src``.
+``eco/revision2.patch`` clears a counter on a write and sets ``ID`` (Raisin-VOQ
+Interface, section Revision 2). ``eco/port_repair.patch`` holds the read
+buffer's fifth entry, the crossbar's parked connections and the matcher's live
+egress rule of this specification, with the bench's tests of them. Revision 1's
+``rtl/``, ``tb/`` and flow scripts stay as they are, and ``make`` rebuilds its
+database.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Step
-     - What it does
-   * - synthesis
-     - the patched RTL with revision 1's synthesis script and settings
-   * - changed registers
-     - the equivalence checker compares revision 1's netlist with the new one
-       register by register, in one sweep that lists every compare point that
-       differs. It finds the 768 counter bits and bits 0 and 1 of the read
-       data register, and leaves no point undecided.
-   * - cone copy
-     - the logic behind each changed register is read from the new netlist,
-       down to registers, ports and macros, and copied into the database
-       under new names. Each boundary signal is read on the net on which the
-       register's old logic read it, found by tracing that logic back through
-       buffers and inverter pairs, so the copy takes no load off a distant
-       buffer tree. A signal that the old logic did not read is taken at its
-       source.
-   * - sweep
-     - the changed registers move to their new logic, and every gate left
-       without a load, traced back from their old inputs, is removed
-   * - placement
-     - each new cell starts at the mean of its nets' centres, and the detailed
-       placer legalizes the new cells with every other cell locked
-   * - routing
-     - global and detailed routing of the nets whose pins changed, with their
-       old wires removed. The clock nets are held as special nets, which the
-       router keeps as they are.
-   * - repair
-     - hold, setup and slew repair on the extracted wires, with every cell of
-       revision 1 and the clock tree held (dont_touch) and no cell moved. The
-       repair's nets are routed as above, then the rows are filled and the GDS
-       is written.
-
-The router moves other routed nets to make way for new wires unless they are
-held. Holding every unchanged net left three new pins without an access point,
-so only the clock nets are held, and the signal nets that the router moved are
-counted among the rerouted nets. A resized register would move its clock pin
-off the held clock wire, which is why no cell of revision 1 may be resized.
-
-The ECO has these targets, set from the size of the copied logic before the ECO
-run, and held as goals of the revision 2 sign-off:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Figure
-     - Target
-     - Reason
-   * - cells added
-     - 4,000
-     - the copied cone of 3,492 cells, and one repair buffer for about every
-       seven of them
-   * - cells removed
-     - 4,000
-     - revision 1's synthesis had 3,317 cells behind the same registers, and its
-       repairs added buffers to them
-   * - cells moved
-     - 0
-     - the start cells are locked
-   * - nets rerouted
-     - 9,000
-     - the cone's 3,548 new nets, the old logic's nets that the sweep removes
-       (3,373 in revision 1's synthesis) and the 864 boundary nets, and 15%
-       more for the nets that the router moves to make way and the repair's
-       nets
-
-No margin of run 021 may fall by more than 2 ps without a reason: setup +33.4
-ps at SS, hold +6.8 ps at FF and a port skew of 21.0 ps. The clock report keeps
-revision 1's insertion delay, skew and trunk figures, and the clock slew must
-stay at or under 59.7 ps at SS, since no clock wire is rerouted.
-
+Revision 2 is laid out from its own synthesis with revision 1's flow scripts
+and settings in ``build/rev2``, with two settings of its own in
+``flow/revision2.mk``: the second buffer on each SRAM clock and the middle
+buffer balance to the 90th percentile (section Clock tree). Its targets are
+revision 1's. The outline follows its larger synthesized area at the same
+starting utilization of 63%, so it is larger than revision 1's.
 
 Speed grade 1.2 GHz
 ===================
 
 A faster grade of revision 2 runs core_clk at 1.2 GHz and cfg_clk at 600 MHz.
 Its function and RTL are those of revision 2, so every cycle count of this
-specification holds and each stage must fit the shorter period. The periods
-and port budgets of both grades stand in one table, ``constraints/grades.toml``,
-from which the functional constraints of each grade are generated. You change
-a period or a budget there and nowhere else.
+specification holds and each stage must fit the shorter period. The periods and
+port budgets of both grades stand in one table, ``constraints/grades.toml``,
+from which the functional constraints of each grade are generated. You change a
+period or a budget there and nowhere else.
 
 .. list-table::
    :header-rows: 1
@@ -1185,10 +1167,10 @@ mean leaf clock, and a register clocked later than the mean loses the
 difference. The cell figures come from the kit's Liberty views at SS (0.63 V,
 100 C), read at a 40 ps data edge, a 60 ps clock edge (the clock-path slew
 limit) and a 2.88 fF load. The clock figures are those of the clock report of
-run 021 at SS, which revision 2 keeps within 0.3 ps (run 023). The trunk
-reaches the regional gates at 85.4 ps to 87.0 ps, the mean leaf of each region
-follows its gate by 224.5 ps to 238.8 ps, and the insertion delay of revision 2
-is at most 334.4 ps on core_clk and 335.3 ps on cfg_clk. The SRAM view is
+run 035 at SS, on the tree of revision 2's layout, which the grade keeps. The
+trunk reaches the regional gates at 87.6 ps to 88.6 ps, the mean leaf of each
+region follows its gate by 215.6 ps to 228.3 ps, and the insertion delay is at
+most 327.9 ps on core_clk and 322.6 ps on cfg_clk. The SRAM view is
 characterized at the typical corner only, so the SRAM figures and the budgets
 built on them are estimates.
 
@@ -1224,32 +1206,34 @@ built on them are estimates.
      - the same view, on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``. The
        derate applies to the macro's delays and not to this check.
    * - SRAM clock lead
-     - 27 ps, 62 ps
-     - each macro is clocked one buffer ahead of its region's registers
-       (section Clock tree), 27 ps to 62 ps ahead of their mean. A read
-       budget takes the smallest lead and a write budget the largest.
+     - -4 ps, 22 ps
+     - each macro is clocked through two buffers from the tap net of a middle
+       buffer of its region (section Clock tree). Against the mean leaf of
+       that region the macros range from 4.4 ps behind it to 22.4 ps ahead of
+       it. A read budget takes the latest macro clock and a write budget the
+       earliest.
    * - gate lead
-     - 239 ps
-     - regional gate to mean leaf, at most 238.8 ps
+     - 229 ps
+     - regional gate to mean leaf, at most 228.3 ps
    * - OCV in one region
-     - 24 ps
-     - 5% early and 5% late on the 239 ps below the regional gate
+     - 23 ps
+     - 5% early and 5% late on the 229 ps below the regional gate
    * - OCV from the root
-     - 34 ps
-     - 5% early and 5% late on the 335 ps insertion delay. The clock paths of
+     - 33 ps
+     - 5% early and 5% late on the 328 ps insertion delay. The clock paths of
        two regions part at the root, and the two trees of a crossing share no
        path in the block.
    * - spread between regions
      - 20 ps
-     - the target between regional gates, which also covers the 13.7 ps
-       between the earliest and the latest mean leaf of the regions (311.3 ps
-       and 325.0 ps)
+     - the target between regional gates, which also covers the 12.9 ps
+       between the earliest and the latest mean leaf of the regions (303.5 ps
+       and 316.4 ps)
    * - OCV at a port
-     - 17 ps
-     - 5% of the 335 ps insertion delay of the port register
+     - 16 ps
+     - 5% of the 328 ps insertion delay of the port register
    * - OCV on the trunk
      - 4 ps
-     - 5% of the 87.0 ps trunk
+     - 5% of the 88.6 ps trunk
 
 The grade moves every budget that depends on a period. They are listed
 tightest first. The 1.1 GHz column applies the same terms to that part's
@@ -1265,62 +1249,62 @@ section Gate enable budget.
      - 1.1 GHz
      - Derivation
    * - ``ing_valid`` pin to its regional gate
-     - 136 ps
-     - 178 ps
-     - 833 - 376 (input delay) - 239 (gate lead) - 48 (gate enable setup) - 30
+     - 146 ps
+     - 188 ps
+     - 833 - 376 (input delay) - 229 (gate lead) - 48 (gate enable setup) - 30
        (setup uncertainty) - 4 (OCV on the trunk)
    * - register to a flit output pin
-     - 325 ps
-     - 367 ps
-     - 833 - 376 (output delay) - 30 - 85 (clock-to-output) - 17 (OCV at a
+     - 326 ps
+     - 368 ps
+     - 833 - 376 (output delay) - 30 - 85 (clock-to-output) - 16 (OCV at a
        port)
    * - flit input pin to its first register
-     - 387 ps
-     - 429 ps
-     - 833 - 376 (input delay) - 30 - 23 (setup) - 17
+     - 388 ps
+     - 430 ps
+     - 833 - 376 (input delay) - 30 - 23 (setup) - 16
    * - leaf flop to the regional gate of another region
-     - 390 ps
-     - 466 ps
-     - 833 - 239 - 48 - 30 - 85 - 21 (OCV, 5% late on the 335 ps of the launch
+     - 400 ps
+     - 476 ps
+     - 833 - 229 - 48 - 30 - 85 - 21 (OCV, 5% late on the 328 ps of the launch
        clock and 5% early on the trunk) - 20 (spread between regions)
    * - leaf flop to its own regional gate
-     - 419 ps
-     - 495 ps
-     - 833 - 239 - 48 - 30 - 85 - 12 (OCV on the 239 ps below the gate)
+     - 430 ps
+     - 506 ps
+     - 833 - 229 - 48 - 30 - 85 - 11 (OCV on the 229 ps below the gate)
    * - SRAM read to a register (estimate)
-     - 543 ps
-     - 619 ps
-     - 833 - 30 - 240 (macro clock-to-output) - 23 - 24 (OCV in one region)
-       + 27 (smallest clock lead)
+     - 513 ps
+     - 589 ps
+     - 833 - 30 - 240 (macro clock-to-output) - 23 - 23 (OCV in one region)
+       - 4 (latest macro clock, behind the mean)
    * - register to an SRAM input (estimate)
-     - 582 ps
-     - 658 ps
-     - 833 - 30 - 85 - 50 (macro setup) - 24 - 62 (largest clock lead)
+     - 623 ps
+     - 699 ps
+     - 833 - 30 - 85 - 50 (macro setup) - 23 - 22 (largest clock lead)
    * - register to register between regions on core_clk
-     - 641 ps
-     - 717 ps
-     - 833 - 30 - 85 - 23 - 34 (OCV from the root) - 20 (spread between
+     - 642 ps
+     - 718 ps
+     - 833 - 30 - 85 - 23 - 33 (OCV from the root) - 20 (spread between
        regions)
    * - crossing between core_clk and cfg_clk
-     - 661 ps
-     - 737 ps
-     - 833 - 30 - 85 - 23 - 34 (OCV from the root)
+     - 662 ps
+     - 738 ps
+     - 833 - 30 - 85 - 23 - 33 (OCV from the root)
    * - register to register in one region on core_clk
-     - 671 ps
-     - 747 ps
-     - 833 - 30 - 85 - 23 - 24
+     - 672 ps
+     - 748 ps
+     - 833 - 30 - 85 - 23 - 23
    * - register to an AXI4-Lite output pin
-     - 865 ps
-     - 956 ps
-     - 1,666 - 669 (output delay) - 30 - 85 - 17
+     - 866 ps
+     - 957 ps
+     - 1,666 - 669 (output delay) - 30 - 85 - 16
    * - AXI4-Lite input pin to its first register
-     - 927 ps
-     - 1,018 ps
-     - 1,666 - 669 (input delay) - 30 - 23 - 17
+     - 928 ps
+     - 1,019 ps
+     - 1,666 - 669 (input delay) - 30 - 23 - 16
    * - register to register on cfg_clk
-     - 1,504 ps
-     - 1,656 ps
-     - 1,666 - 30 - 85 - 23 - 24
+     - 1,505 ps
+     - 1,657 ps
+     - 1,666 - 30 - 85 - 23 - 23
 
 The ``ing_valid`` path stays the tightest in the block. It loses 42 ps, because
 the input delay falls by 34 ps while the period falls by 76 ps. Its enable is
@@ -1328,13 +1312,13 @@ still one OR gate deep and its pins still sit at the point of the west edge
 nearest the root, and the grade keeps the gates and the tree, so it can gain
 only on the OR gate and its wires. The flit input budget also covers
 ``egr_pause``, which reaches the load enable of its egress output register
-within the same 387 ps. The enables of the egress gates and of the matcher's
+within the same 388 ps. The enables of the egress gates and of the matcher's
 gate take pending connections and requests from other regions, so those terms
-have the 390 ps of a gate in another region.
+have the 400 ps of a gate in another region.
 
 Every crossbar stage and every matcher iteration starts in an ingress region
 and ends in the region of the matcher and crossbar, or the other way, so it
-must fit the 641 ps of a stage between regions. The crossbar stage from the
+must fit the 642 ps of a stage between regions. The crossbar stage from the
 input registers to the output registers includes the return of ``xi_taken``
 to the load enable of the 128-bit input register of its ingress port, so it
 crosses the band twice. The matcher runs one request-grant-accept iteration
@@ -1346,10 +1330,10 @@ core_clk and cfg_clk are edge-aligned, so a path from a core_clk register to a
 cfg_clk register, or back, is timed over one core period, from one edge to the
 next edge of the other clock. The register block's RX and TX counters take
 their event pulses straight into their enables, and in revision 2 into the
-value that a clear loads, so these paths have the 661 ps of a crossing. The
+value that a clear loads, so these paths have the 662 ps of a crossing. The
 discard events are sampled into registers first. The 32-bit counter adds, the
 sum over the eight ingress ports and the clear decode are cfg_clk paths with
-1,504 ps.
+1,505 ps.
 
 Hold
 ----
@@ -1372,24 +1356,27 @@ need hold delay at every corner:
    * - register to an SRAM input (estimate)
      - 50 ps macro hold on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``,
        and 10 ps hold uncertainty
-     - the macro's clock lead, at least 20.8 ps at FF against the mean leaf
-       of its region (clock report of run 021), and hold buffers ahead of the
-       macro pins, 1,200 on 752 inputs in revision 1 (run 021)
+     - hold buffers ahead of the macro pins, 3,714 on 1,566 inputs, which
+       leave at least 15.4 ps of hold slack at FF (run 035). The macro clocks
+       range from 0.3 ps behind to 20.5 ps ahead of the mean leaf of their
+       region at FF (clock report of run 035).
    * - crossing between core_clk and cfg_clk
-     - the capture register's hold time, 10 ps hold uncertainty and 21 ps of
+     - the capture register's hold time, 10 ps hold uncertainty and 20 ps of
        OCV at FF, 5% early and 5% late on the insertion delay of the two
-       trees (206.5 ps and 211.6 ps mean at FF, run 023), which share no path
-       in the block
+       trees (200.8 ps and 208.1 ps mean at FF, clock report of run 035),
+       which share no path in the block
      - hold buffers where the launch register's clock-to-output and the
        logic fall short. The launch registers stay LVT.
 
 An LVT register at FF with a 40 ps clock edge and a light load gives 32 ps
-of clock-to-output with the early derate. With the smallest lead, a register
-that drives a macro pin directly is then about 7 ps short of the 60 ps of
-macro hold and uncertainty, and more if it is clocked ahead of its region's
-mean. Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``,
-takes about 30 ps to 45 ps at SS out of the 582 ps from a register to an SRAM
-input. A crossing pair of LVT registers with no logic between them is a few
+of clock-to-output with the early derate. A register that drives a macro pin
+directly is then about 28 ps short of the 60 ps of macro hold and uncertainty
+at the latest macro clock and about 8 ps short at the earliest, and more if it
+is clocked ahead of its region's mean, so every macro input needs hold delay.
+Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``, takes about
+30 ps to 45 ps at SS out of the 623 ps from a register to an SRAM input, and
+the macro inputs keep at least 383 ps of setup slack at SS at 1.1 GHz
+(run 035). A crossing pair of LVT registers with no logic between them is a few
 picoseconds short at FF, so hold repair gives it the delay. An SLVT launch
 register would widen the gap, and the grade's ECO keeps every register as it
 is.
@@ -1424,12 +1411,13 @@ layout at this grade and its closure are given in the run records.
 Timing ECO
 ----------
 
-The grade is made as a timing ECO of revision 2's routed layout, because the
-profile of that layout at the grade's constraints fails only setup at SS, at
-397 ends and by at most 101 ps, and the cause of every failing class is the
-LVT logic on its paths (run 026). The ECO swaps the LVT logic cells on each
-path that misses a 5 ps margin at SS for their SLVT twins, which have the
-same footprint, pins and wires, and then repairs hold, slew and load. It
+The grade is made as a timing ECO of revision 2's routed layout and keeps its
+clock tree. At the grade's constraints that layout fails only setup at SS on
+core_clk, at 388 ends and by at most 34.9 ps. The swaps below leave 16 ends
+short by at most 5.3 ps, which sizing clears (run 035). The ECO swaps the LVT
+logic cells on each path that misses a 5 ps margin at SS for their SLVT twins,
+which have the same footprint, pins and wires, and then repairs hold, slew and
+load. It
 moves, removes and rebuilds no cell, and it changes no register, clock gate,
 macro, clock tree cell, port or pin. The grade's sign-off holds that by a
 frozen table against revision 2's layout, with the logic kept but for sizes
@@ -1444,12 +1432,12 @@ and buffers, and by these goals:
      - Reason
    * - cells resized
      - 3,000
-     - about 1,500 LVT logic cells lie on the three worst paths of each
-       failing end of the profile, and the limit allows twice that
+     - the swaps, sizing and repair change 1,227 cells in place (run 035),
+       and the limit allows more than twice that
    * - cells added
      - 200
      - hold and slew repair of the changed paths only, a few cells for each
-       of the 397 failing ends at most
+       of the 388 failing ends at most
    * - cells removed, moved
      - 0
      - the placement of revision 2 is kept
@@ -1462,12 +1450,13 @@ and buffers, and by these goals:
 Verification
 ============
 
-The testbench is self-checking and compares each egress flit with the
-reference model. It is written from this specification and Raisin-VOQ
-Interface. Its assertions check that each credit pulse, egress beat and counter
-event occurs once per flit, that no port holds two pending connections, that
-the credits at each sender stay within the free slots and the limit, and that no
-beat appears while ``egr_up`` is low.
+The testbench is self-checking and compares each egress flit with the reference
+model. It is written from this specification and Raisin-VOQ Interface. Its
+assertions check that each credit pulse, egress beat and counter event occurs
+once per flit, that no port holds two pending connections, that the credits at each sender stay within the free slots and the limit, that no
+beat appears while ``egr_up`` is low, and, in revision 2, that ``egr_valid`` is
+low inside a flit only as the gap rule of Raisin-VOQ Interface, section Egress
+ports, allows.
 
 .. list-table::
    :header-rows: 1
@@ -1487,9 +1476,13 @@ beat appears while ``egr_up`` is low.
    * - test=idle
      - all ports up and no flits, gives the idle activity
    * - test=pause
-     - long pauses under load, other ports checked at full rate, at the
+          - long pauses under load, other ports checked at full rate, at the
        configured ``OQ_DEPTH``, with a slot refilled behind a paused egress,
-       reads held for buffer room and senders stopping inside a word
+       reads held for buffer room and senders stopping inside a word. In
+       revision 2 also two flits for one egress 1 to 15 cycles apart, two and
+       eight streams to one egress, pauses at each beat and releases in each
+       cycle of a window, each leaving without a gap, and a sender that stops
+       for 1 to 40 cycles after each beat, to an idle and to a shared egress
    * - test=ordering
      - mixed classes, more than 128 posted flits between completions on one
        pair, the pattern of finding DR3 (Raisin-VOQ Design Review) with its starved
@@ -1503,8 +1496,12 @@ beat appears while ``egr_up`` is low.
    * - test=matcher
      - several idle ingress ports queued for one busy egress, pairs ending in
        step against a third port on every ingress and egress pair (the starved
-       flit must leave between 1,024 and 1,300 cycles), finding R2-1 of
-       Raisin-VOQ Design Review under contention and under a pause
+              flit must leave between 1,024 and 1,300 cycles), finding R2-1 of
+       Raisin-VOQ Design Review under contention and under a pause. In
+       revision 2 also an ingress that streams to one egress while its flit for
+       another waits behind a sender stopped for 5,000 cycles, the hold-out
+       through short spells and through one-cycle pauses (findings P-1 and
+       P-2), and the rate after every egress is released at once
    * - test=reset_core
      - core reset alone at its minimum length in mid-traffic, from a random
        start state and in each cycle of a counter event crossing to cfg_clk,
@@ -1529,8 +1526,11 @@ beat appears while ``egr_up`` is low.
        clears cut by a cfg reset in each cycle of the write, and TX flits and
        discard groups in each cycle around the end of a cfg reset
    * - test=pause_edge
-     - pause in the cycle of a last beat with an empty queue, single-cycle
-       pauses, a pause in each cycle of a flit
+          - pause in the cycle of a last beat with an empty queue, single-cycle
+       pauses, a pause in each cycle of a flit. In revision 2 also a
+       connection whose source stalls behind a pause on another egress, for
+       pauses rising 3 to 14 cycles after the first beat out, alone and with
+       a hold-out on that egress
 
 In test=matcher, each flit must leave within 2,048 cycles of its first beat,
 except flits held behind a paused egress.
@@ -1546,6 +1546,7 @@ is unknown, and the power check fails if a register is unknown inside it.
 Formal models
 -------------
 
-The ordering and credit rules are model-checked in Murphi at two ingress and two
-egress ports, before the ingress manager and matcher RTL. The models, what they
-found and what they leave out are described in the document Protocol models.
+The ordering and credit rules are model-checked in Murphi at two ingress and
+two egress ports, before the ingress manager and matcher RTL. The models, what
+they found and what they leave out are described in the document Protocol
+models.
