@@ -115,6 +115,7 @@ read_modes
 # buffer and drive the new gates from the pin itself, and sign-off wants a buffer or an
 # inverter between each port and the logic.
 set restored 0
+set far_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -135,13 +136,37 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-      -buffer_name port_buffer -net_name port_buffer
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -buffer_name port_buffer -net_name port_buffer]
     puts "Port $name: buffer restored"
     incr restored
+
+    # Note a restored buffer whose loads lie far from it
+    set buffer [$block findInst [get_full_name $buffer]]
+    lassign [$buffer getLocation] bx by
+    set reach 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set reach [expr {max($reach, abs($lx - $bx) + abs($ly - $by))}]
+    }
+    if {[um $reach] > $::env(PORT_BUFFER_REACH)} {
+      lappend far_ports $name
+    }
   }
 }
 puts "Port buffers restored: $restored"
+
+# Repair slew again where a restored buffer drives loads far away, since it goes in after the
+# slew repair above. A buffer on test_mode, whose loads are the clock multiplexers at the
+# root, left a 396 ps edge there.
+if {[llength $far_ports]} {
+  puts "Slew repair again for the far loads of [join $far_ports {, }]"
+  foreach mode {func shift} {
+    read_sdc -mode $mode flow/electrical.sdc
+  }
+  repair_design
+  read_modes
+}
 release_placement $masters
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)

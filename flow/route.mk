@@ -37,6 +37,8 @@ export ECO_SETUP_MARGIN := 5
 # revision 1's layout
 export ECO_BALANCE_PERCENTILE ?=
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
+# Distance in um beyond which a restored port buffer's loads get a second slew repair
+export PORT_BUFFER_REACH := 100
 export REPAIR_MAX_SLEW := 300
 
 # Routing

@@ -39,3 +39,7 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 031,2026-12-25,whole sign-off of revision 2 rebuilt with the router's keep-out on f893e10 with --record: SIGNOFF PASS (29 checks; setup +33.6 ps; hold +5.6 ps at FF),signoff,25.4,0,5.6,,0,19388,128526,69.7
 032,2026-12-26,release 1.3: b6ac552 from a fresh clone; one make signoff --release gave SIGNOFF PASS for revision 1 (29 checks) revision 2 (30) and the 1.2 GHz grade (30) with exit 0 in 4 h 41 min (grade sign-off setup +13.7 ps hold +5.6 ps; revision 2 +33.6 ps and +5.6 ps); make views passed,signoff,5.0,0,9.2,,0,19388,128528,69.7
 033,2026-12-26,CI alone on a clean clone of f0c0786 with the power check's runs side by side (62 of 62 steps in 2108 s; power checks 323 to 362 s against 427 to 523 s in run 030; other steps 11 to 37% slower than in run 030),grade-finish,5.0,0,9.2,,0,19388,128528,69.7
+034,2026-12-26,port repairs of revision 2 (eco/port_repair.patch at 9deeaf7): each new test fails on release 1.3's RTL and all twelve runs pass on the repaired RTL in both simulators; gap rule lateness at most 11 cycles,bench,,,,,,,,
+035,2026-12-26,revision 2 laid out anew at c3f4b1e with a second SRAM clock buffer and the ECO balance to the 90th percentile and 80 um tap groups; skew over every sink 41.1 ps at SS; clock slew 59.3 ps; grade ECO +4.7 ps (104 added and 1227 changed in place),final,41.1,0,9.8,,0,20667,135091,70.4
+036,2026-12-26,whole sign-off of revision 2's new layout on c65f6f9 with --record beside the CI rehearsal: SIGNOFF FAIL (26 passed; electrical failed on test_mode's restored port buffer at 398 ps; die goal open and listed; setup +36.1 ps; hold +4.9 ps at FF); the ECO stage's second slew repair mends it,signoff,36.1,0,4.9,,0,20667,135091,70.7
+038,2026-12-26,CI on a clean clone of c65f6f9 with CI_THREADS=9 beside the sign-off of run 036 (66 of 66 steps in 3756 s; revision 1's final DEF a4a13fe1),final,41.1,0,9.8,,0,20667,135091,70.4

@@ -43,16 +43,16 @@ raisin_voq_rev2,bench_idle_start_ns,110
 raisin_voq_rev2,bench_latency_cycles,12
 raisin_voq_rev2,bench_workload_end_ns,1811
 raisin_voq_rev2,bench_workload_start_ns,192
-raisin_voq_rev2,cell_area_um2,19387.8
-raisin_voq_rev2,core_area_um2,60097.8
-raisin_voq_rev2,die_area_um2,62234.8
+raisin_voq_rev2,cell_area_um2,20666.6
+raisin_voq_rev2,core_area_um2,61266.6
+raisin_voq_rev2,die_area_um2,63424.2
 raisin_voq_rev2,excepted_endpoints,8
 raisin_voq_rev2,exceptions,8
-raisin_voq_rev2,hold_slack_ns,0.005629
+raisin_voq_rev2,hold_slack_ns,0.004858
 raisin_voq_rev2,max_delays_ns,0.4
 raisin_voq_rev2,period_ns,0.909
-raisin_voq_rev2,power_mw,203.352
-raisin_voq_rev2,setup_slack_ns,0.03361
-raisin_voq_rev2,synth_cells,105050
-raisin_voq_rev2,timed_endpoints,110148
-raisin_voq_rev2,wire_length_um,1.44203e+06
+raisin_voq_rev2,power_mw,209.067
+raisin_voq_rev2,setup_slack_ns,0.036089
+raisin_voq_rev2,synth_cells,108844
+raisin_voq_rev2,timed_endpoints,114980
+raisin_voq_rev2,wire_length_um,1.52189e+06
