@@ -2,29 +2,31 @@
 Raisin-VOQ Integration Notes
 ===============================
 
-Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 253.854 um wide and
-245.160 um tall in ASAP7. Its ingress ports are on the west edge, its egress
+Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 256.446 um wide and
+247.320 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
-specified in Raisin-VOQ Interface. The hand-off is release 1.3 (commit
-``b6ac552``, run 032): revision 2 at 1.1 GHz and its 1.2 GHz grade, described
-in section Speed grade 1.2 GHz, both signed off under the release bars in one
-fresh clone. Revision 2's outline, pins, clock tree and port timing are
-revision 1's, and the figures below come from the final layout of release 1.1
-(commit ``e89f175``, run 021) and from the views that ``make views`` wrote in
-that run, unless they name revision 2 or the grade. Release 1.3's revision 2
-differs from release 1.2's (commit ``2864a91``, run 024) only in the routes
-of the ECO's nets and of signal nets that made way for them (run 028).
+specified in Raisin-VOQ Interface. The hand-off is revision 2 with its port
+repairs at 1.1 GHz, laid out from its own synthesis (run 035), and its 1.2 GHz
+grade, a timing ECO of that layout described in section Speed grade 1.2 GHz,
+whose layouts commit ``5d17d12`` builds. Revision 2's sign-off is
+run 036 and the grade's run 037. Neither is signed off, because both end
+OPEN on the locked die goal, which the larger repaired RTL cannot meet at the
+required starting utilization. The figures below come from revision 2's final layout of run 035, which
+run 036 mended on its ``test_mode`` net alone, and from the views that ``make
+views`` wrote from the mended layout, unless they name the grade or a
+sign-off.
+
+A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
+hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
+because the outline differs and the pins, straps and keep-outs follow it.
 
 
 Revision 2
 ==========
 
-The hand-off is revision 2, made as a functional ECO of revision 1's routed
-layout. Its outline, pins, ports, clock tree, scan chains and port timing are
-revision 1's, so a chip that integrates revision 1 takes revision 2 in place.
-For software two things change, as Raisin-VOQ Interface gives in its section
-Revision 2:
+Software sees revision 2 as in release 1.3. Two things set it apart from
+revision 1, as Raisin-VOQ Interface gives in its section Revision 2:
 
 * ``ID`` reads 0x52560002 (revision 1: 0x52560001). Read it to tell the two
   apart.
@@ -37,6 +39,26 @@ Revision 2:
 Software that never writes the counters sees no difference but the ``ID``
 value.
 
+At the ports, the logic around the block can rely on these rules of
+Raisin-VOQ Interface, which revision 2's testbench checks (run 034):
+
+* Once beat 0 of a flit has left, ``egr_valid`` is low inside the flit only in
+  the cycle after a cycle with ``egr_pause`` high, or while the next beat is
+  not yet due. Beats 2k and 2k+1 are due 12 cycles after beat 2k+1 was on the
+  ingress pins, so a flit from a sender without gaps leaves in 16 consecutive
+  cycles when no pause stands (section Egress ports).
+* A pause on one egress holds no other egress idle. When a flit cannot go on
+  because its ingress stalls behind a pause on another egress, its own egress
+  delivers the next flit for it from another ingress, and the waiting flit
+  follows. A sender that stops inside a flit delays the other ingress ports
+  only in their flits for the egress that its flit is on.
+* Each port moves a flit every 16 cycles each way. When every egress is
+  released in one cycle after a pause of all of them, with every ingress
+  backlogged for every egress, the worst port moves a flit every 17.3 to
+  17.9 cycles over the first 2,000 cycles and every 16.0 to 20.6 cycles over
+  the next 2,000, and every 16 cycles from 4,000 cycles after the release at
+  the latest (section Throughput and latency).
+
 
 Speed grade 1.2 GHz
 ===================
@@ -44,9 +66,10 @@ Speed grade 1.2 GHz
 The 1.2 GHz grade is revision 2 with faster logic. Its function, registers,
 ``ID`` value, outline, pins, clock tree, scan chains and port order are
 revision 2's, so it takes the same place in the chip, and software cannot
-tell the two apart. It was made as a timing ECO of revision 2's routed
-layout, which swapped 1,628 logic cells to their SLVT twins in place and moved
-none (Raisin-VOQ Specification, section Speed grade 1.2 GHz, and run 027).
+tell the two apart. It is a timing ECO of revision 2's routed layout, which
+changed 1,226 cells in place, mostly LVT logic cells swapped for their SLVT
+twins, and added 102, with no cell moved (Raisin-VOQ Specification, section
+Timing ECO, and run 037).
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +128,14 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 029, and
-the same figures in release 1.3, run 032), fed
-at the M9 straps as in section Power, gave 222.3 mW on the workload test at
-TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of 1.62% on
-VDD and 1.60% on VSS, so a chip limit of 3% leaves 1.38% and 1.40% for your
-grid. Both figures are estimates, because the SRAM has a typical view only.
-The standard cells draw 2.63 mW idle and 115.2 mW at full load at TT, a ratio
-of 2.28% (``make grade-check-power``). The worst setup path of the grade's
-sign-off, +13.7 ps at SS, runs from ``egr_pause[5]`` into its egress queue,
-and the ``ing_valid`` paths keep at least +10.7 ps in the flow's timing
-(run 027).
+The grade draws more power at the higher clock. Its sign-off (run 037), fed at
+the M9 straps as in section Power, gives 228.5 mW on the workload test
+at TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of
+1.62% on VDD and 1.66% on VSS. Both figures are estimates, because the SRAM has a typical view
+only. The standard cells draw 2.40 mW idle and 122.3 mW at full load at TT, a
+ratio of 1.96% (``make grade-check-power``, run 035). In the flow's timing the
+grade keeps +4.8 ps of setup at SS, on a path inside the block, and +9.8 ps of
+hold at FF, and the ``ing_valid`` paths keep at least +10.7 ps (run 037).
 
 ``make views`` writes the grade's views into ``build/views_1200`` by the same
 rules and with the same files as revision 2's in section Hand-off views, from
@@ -150,17 +170,17 @@ and the westmost bit on the south edge.
      - ingress, 8 x 137
      - M4
      - port 0 northmost, 136 pins of each port over about 30 um, from y
-       241.9 um down to 3.3 um. The eight ``ing_valid`` pins sit together at y 154.5 um
-       to 156.0 um, port 0 northmost.
+       244.0 um down to 3.3 um. The eight ``ing_valid`` pins sit together at
+       y 156.5 um to 158.1 um, port 0 northmost.
    * - east
      - egress, 8 x 134
      - M4
      - port 0 northmost, 134 pins of each port over about 30 um, from y
-       241.9 um down to 3.3 um
+       244.0 um down to 3.3 um
    * - south
      - test (34) and AXI4-Lite (106)
      - M5
-     - x 57.4 um to 196.4 um, from west to east ``scan_in``, ``test_mode``,
+     - x 58.7 um to 197.7 um, from west to east ``scan_in``, ``test_mode``,
        ``scan_en``, the AXI4-Lite buses ``s_axi_awaddr``, ``s_axi_wdata``,
        ``s_axi_wstrb``, ``s_axi_bresp``, ``s_axi_araddr``, ``s_axi_rdata`` and
        ``s_axi_rresp``, the ten single-bit handshake pins, and ``scan_out``
@@ -191,17 +211,18 @@ Clocks
      - test controller, asynchronous to both, used in the shift mode only
 
 The crossings between core_clk and cfg_clk inside the block are timed paths
-with no synchronizers. They were closed with the rising edges of the two
-clocks coinciding at the block's pins, so you must deliver them to the pins
+with no synchronizers. Their timing assumes that the rising edges of the two
+clocks coincide at the block's pins, so you must deliver them to the pins
 edge-aligned. The timing models cannot check this for you, because these paths
 lie wholly inside the block.
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
-latency below, at each corner. The clock report of the release run 021
-(``runs/021-clock-report.txt``) gives these arrivals, as the mean of early and
-late arrival under the 5% derates.
+latency below, at each corner. The clock check of revision 2's final layout
+(``make rev2-check-clocks``, run 035) gives these arrivals over every register
+and SRAM clock pin, as the mean of early and late arrival under the 5%
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +234,44 @@ late arrival under the 5% derates.
      - cfg_clk mean
      - cfg_clk range
    * - SS
-     - 316.3 ps
-     - 253.4 ps to 334.4 ps
-     - 316.1 ps
-     - 308.4 ps to 335.0 ps
+     - 308.1 ps
+     - 286.8 ps to 327.9 ps
+     - 312.2 ps
+     - 306.6 ps to 322.6 ps
    * - TT
-     - 244.8 ps
-     - 194.6 ps to 258.6 ps
-     - 246.9 ps
-     - 240.6 ps to 260.8 ps
+     - 238.2 ps
+     - 219.2 ps to 252.9 ps
+     - 244.6 ps
+     - 240.0 ps to 249.9 ps
    * - FF
-     - 206.4 ps
-     - 163.1 ps to 218.2 ps
-     - 209.7 ps
-     - 204.0 ps to 220.5 ps
+     - 200.8 ps
+     - 182.7 ps to 214.8 ps
+     - 208.1 ps
+     - 202.8 ps to 210.6 ps
 
-The lowest core_clk arrivals are the SRAMs', which are clocked one buffer
-ahead of their registers on purpose. Every figure meets the specification's
-380 ps. The Liberty models carry the tree as minimum and maximum clock tree
-paths of each clock pin, so a timer that reads them sees the same latency.
+The lowest core_clk arrivals are at SRAM clock pins. Every figure meets the
+specification's 380 ps of insertion delay and 60 ps of skew. The timing models
+carry the tree as the minimum and maximum clock tree path of each clock pin.
+At the smallest input slew of their tables they give the paths below for
+revision 2 (run 035), and the grade's models differ from them by at most
+0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - core_clk
+     - cfg_clk
+   * - SS
+     - 257.9 ps to 315.4 ps
+     - 280.6 ps to 306.5 ps
+   * - TT
+     - 200.6 ps to 246.1 ps
+     - 223.2 ps to 240.5 ps
+   * - FF
+     - 169.6 ps to 211.6 ps
+     - 192.2 ps to 204.9 ps
 
 
 Resets
@@ -268,30 +308,33 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - M9
      - 16
      - vertical, left edges at x 3.36 um + 16.2 um k, from y 2.15 um to
-       243.01 um
+       245.17 um
    * - ``VDD``
      - M9
      - 16
      - vertical, left edges at x 6.56 um + 16.2 um k, from y 2.15 um to
-       243.01 um
+       245.17 um
    * - ``VSS``
      - M8
      - 15
      - horizontal, lower edges at y 3.36 um + 16.2 um k, from x 2.16 um to
-       251.69 um
+       254.29 um
    * - ``VDD``
      - M8
      - 15
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
-       251.69 um
+       254.29 um
 
-Connect your grid to every strap. The release sign-off (run 021) fed each supply at
-its M9 straps, at the TT corner, and found a static IR drop of 1.484% on VDD
-and 1.466% on VSS, so the block uses 49% of the specification's 3% per rail. Drops in a
-hierarchy add, so the drop of your grid down to the straps must fit in what
-the chip's own limit leaves. For a chip limit of 3% that is 1.52% on VDD and
-1.53% on VSS. The same run gave 203.3 mW on the workload test at TT. Each SRAM
-macro is counted at 4 mW, so both figures are estimates.
+Connect your grid to every strap. Revision 2's sign-off (run 036) feeds each
+supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.49%
+on VDD and 1.52% on VSS (10.4 mV and 10.7 mV of 0.7 V), so the block uses
+about half of the specification's 3% per rail. Drops in a hierarchy add, so
+the drop of your grid down to the straps must fit in what the chip's own limit
+leaves. For a chip limit of 3% that is 1.51% on VDD and 1.48% on VSS. The same
+run gives 209.1 mW on the workload test at TT. Each SRAM macro is counted at
+4 mW, so both figures are estimates. The standard cells draw 2.22 mW idle and
+112.1 mW at full load at TT, a ratio of 1.98% (``make rev2-check-power``,
+run 035).
 
 
 Keep-outs and routing layers
@@ -313,7 +356,7 @@ Each budget counts from the mean clock arrival at the block's registers. An
 input may arrive as late as its budget after that edge and must hold until the
 edge itself. An output is valid one period minus its budget after that edge
 and changes no earlier than the edge. Measured from the edge at the core_clk
-pin, a flit input at SS may therefore arrive up to 316.3 + 410 = 726.3 ps late.
+pin, a flit input at SS may therefore arrive up to 308.1 + 410 = 718.1 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +403,12 @@ not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
 Specification, section Gate enable budget), so their input budget cannot be
-traded. On the final layout the flow's timing gives these
-paths +43.2 ps or more, and the worst setup path of the release sign-off (run 021),
-+33.4 ps, runs from ``egr_pause[1]`` into its egress queue. Every output
-is driven by a register.
+traded. On the final layout of run 035 the flow's timing gives these paths
++76.0 ps or more. It gives +41.1 ps of setup at SS and +9.8 ps of hold at FF
+over the whole block, and the worst port path, +41.2 ps at SS, runs from
+``egr_pause[3]`` into its egress queue. Of the block's 12,963 hold buffers,
+5,993 sit at the input ports and 3,714 on the SRAM inputs (run 035). Every
+output is driven by a register.
 
 
 Scan
@@ -372,9 +417,10 @@ Scan
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
 ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
 data that it shifts where it passes an odd number of inversions. The SRAM
-macros are not in the chains. The table comes from the scan shift check
-(``make check-scan``) in the release run 021, which shifted a pattern through
-every chain of the final layout without a wrong bit.
+macros are not in the chains. The table comes from the scan shift check of
+revision 2's final layout (``make rev2-check-scan``, run 035), which shifted a
+pattern through every chain without a wrong bit. The grade's chains are the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -385,67 +431,67 @@ every chain of the final layout without a wrong bit.
      - Functional clock
      - Polarity from ``scan_in`` to ``scan_out``
    * - 0
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 1
-     - 1,660
+     - 1,741
+     - core_clk
+     - inverted
+   * - 2
+     - 1,742
      - core_clk
      - kept
-   * - 2
-     - 947
-     - cfg_clk
-     - inverted
    * - 3
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 4
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 5
-     - 1,660
-     - core_clk
-     - kept
-   * - 6
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
-   * - 7
-     - 1,662
+   * - 6
+     - 1,742
      - core_clk
      - kept
+   * - 7
+     - 947
+     - cfg_clk
+     - inverted
    * - 8
-     - 1,660
+     - 1,742
      - core_clk
      - kept
    * - 9
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 10
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 11
-     - 1,660
+     - 1,741
      - core_clk
-     - kept
+     - inverted
    * - 12
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
    * - 13
-     - 1,661
-     - core_clk
-     - inverted
-   * - 14
-     - 1,660
+     - 1,742
      - core_clk
      - kept
+   * - 14
+     - 1,741
+     - core_clk
+     - inverted
    * - 15
-     - 1,661
+     - 1,741
      - core_clk
      - inverted
 
@@ -461,11 +507,10 @@ clock multiplexers are not glitch-free.
 Hand-off views
 ==============
 
-``make views`` writes the views of revision 2 into ``build/views`` from the
-final layout of the ECO in ``build/rev2``, which it builds first only where a
-file is missing. Each layout
-session reads only the views that it needs, and every timing model is written
-in a session of its own with only its corner loaded.
+``make views`` writes the views of revision 2 into ``build/views`` from its
+final layout in ``build/rev2``, which it builds first only where a file is
+missing. Each layout session reads only the views that it needs, and every
+timing model is written in a session of its own with only its corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +538,9 @@ in a session of its own with only its corner loaded.
 Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
-a view edited by a case in ``tests/cases``. On the revision 2 layout of the
-release 1.3 run (run 032) every read-back passed, with the figures below.
+a view edited by a case in ``tests/cases``. On the layouts of run 037 all 12
+read-backs passed for revision 2 and all 12 for the grade, with the figures
+below.
 
 .. list-table::
    :header-rows: 1
@@ -505,27 +551,59 @@ release 1.3 run (run 032) every read-back passed, with the figures below.
      - Result
    * - LEF
      - timer (``read_lef``)
-     - 2,313 signal pins as in the RTL, 31 straps on each supply pin
+     - 2,313 signal pins as in the RTL (5 north, 1,096 west, 140 south and
+       1,072 east), 31 straps on each supply pin
    * - Liberty
      - timer (``read_liberty``)
-     - 2,313 pins as in the RTL at each corner, ``core_clk`` and ``cfg_clk``
-       as clock pins
+     - 2,313 pins as in the RTL at each corner, with 1,149 setup, 1,147 hold
+       and 2,266 clock-to-output arcs, and ``core_clk`` and ``cfg_clk`` as
+       clock pins
    * - netlists
      - module headers, then the timer (``link_design``)
      - 39 ports as in the RTL, ``VDD`` and ``VSS`` in the supply netlist
    * - SPEF with netlist and func SDC
      - timer (``read_spef``)
-     - every driver with a load annotated. In functional mode the worst setup
-       is +25.4 ps at SS, +146.7 ps at TT and +200.0 ps at FF, and the worst
-       hold +26.6 ps at SS, +17.2 ps at TT and +9.9 ps at FF.
+     - every driver with a load annotated, and the timing in the table below
    * - SDC
      - timer (``read_sdc``), at SS
-     - every RTL port named in both modes. The shift mode's worst setup is
-       +274.0 ps and its worst hold +23.6 ps.
+     - every RTL port named in both modes, 2,306 of them with a port delay
+       and 2 held by case analysis
    * - GDS
-     - KLayout
+     - GDS reader
      - one top cell of the LEF's size, and 2,317 pin labels that match the
        RTL ports and the LEF pins
+
+The timer finds the following worst slack on the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Mode and corner
+     - Revision 2 setup
+     - Revision 2 hold
+     - Grade setup
+     - Grade hold
+   * - func, SS
+     - +37.2 ps
+     - +29.1 ps
+     - +4.8 ps
+     - +29.1 ps
+   * - func, TT
+     - +159.2 ps
+     - +16.5 ps
+     - +117.9 ps
+     - +16.5 ps
+   * - func, FF
+     - +209.5 ps
+     - +9.5 ps
+     - +167.5 ps
+     - +9.5 ps
+   * - shift, SS
+     - +255.1 ps
+     - +29.1 ps
+     - +255.1 ps
+     - +29.1 ps
 
 Note the following before you use the views:
 

@@ -1414,7 +1414,7 @@ Timing ECO
 The grade is made as a timing ECO of revision 2's routed layout and keeps its
 clock tree. At the grade's constraints that layout fails only setup at SS on
 core_clk, at 388 ends and by at most 34.9 ps. The swaps below leave 16 ends
-short by at most 5.3 ps, which sizing clears (run 035). The ECO swaps the LVT
+short by at most 5.3 ps, which sizing clears (run 037). The ECO swaps the LVT
 logic cells on each path that misses a 5 ps margin at SS for their SLVT twins,
 which have the same footprint, pins and wires, and then repairs hold, slew and
 load. It
@@ -1432,7 +1432,7 @@ and buffers, and by these goals:
      - Reason
    * - cells resized
      - 3,000
-     - the swaps, sizing and repair change 1,227 cells in place (run 035),
+     - the swaps, sizing and repair change 1,226 cells in place (run 037),
        and the limit allows more than twice that
    * - cells added
      - 200
@@ -1476,7 +1476,7 @@ ports, allows.
    * - test=idle
      - all ports up and no flits, gives the idle activity
    * - test=pause
-          - long pauses under load, other ports checked at full rate, at the
+     - long pauses under load, other ports checked at full rate, at the
        configured ``OQ_DEPTH``, with a slot refilled behind a paused egress,
        reads held for buffer room and senders stopping inside a word. In
        revision 2 also two flits for one egress 1 to 15 cycles apart, two and
@@ -1496,7 +1496,7 @@ ports, allows.
    * - test=matcher
      - several idle ingress ports queued for one busy egress, pairs ending in
        step against a third port on every ingress and egress pair (the starved
-              flit must leave between 1,024 and 1,300 cycles), finding R2-1 of
+       flit must leave between 1,024 and 1,300 cycles), finding R2-1 of
        Raisin-VOQ Design Review under contention and under a pause. In
        revision 2 also an ingress that streams to one egress while its flit for
        another waits behind a sender stopped for 5,000 cycles, the hold-out
@@ -1526,7 +1526,7 @@ ports, allows.
        clears cut by a cfg reset in each cycle of the write, and TX flits and
        discard groups in each cycle around the end of a cfg reset
    * - test=pause_edge
-          - pause in the cycle of a last beat with an empty queue, single-cycle
+     - pause in the cycle of a last beat with an empty queue, single-cycle
        pauses, a pause in each cycle of a flit. In revision 2 also a
        connection whose source stalls behind a pause on another egress, for
        pauses rising 3 to 14 cycles after the first beat out, alone and with

@@ -43,3 +43,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 035,2026-12-26,revision 2 laid out anew at c3f4b1e with a second SRAM clock buffer and the ECO balance to the 90th percentile and 80 um tap groups; skew over every sink 41.1 ps at SS; clock slew 59.3 ps; grade ECO +4.7 ps (104 added and 1227 changed in place),final,41.1,0,9.8,,0,20667,135091,70.4
 036,2026-12-26,whole sign-off of revision 2's new layout on c65f6f9 with --record beside the CI rehearsal: SIGNOFF FAIL (26 passed; electrical failed on test_mode's restored port buffer at 398 ps; die goal open and listed; setup +36.1 ps; hold +4.9 ps at FF); the ECO stage's second slew repair mends it,signoff,36.1,0,4.9,,0,20667,135091,70.7
 038,2026-12-26,CI on a clean clone of c65f6f9 with CI_THREADS=9 beside the sign-off of run 036 (66 of 66 steps in 3756 s; revision 1's final DEF a4a13fe1),final,41.1,0,9.8,,0,20667,135091,70.4
+037,2026-12-26,whole sign-off of the 1.2 GHz grade on revision 2's mended layout (5d17d12) with --record: SIGNOFF OPEN (28 passed; open only the locked die goal; setup +4.8 ps; hold +5.0 ps at FF; frozen 7 of 7); revision 2's electrical check on the mended layout passed 13 of 13,signoff,4.8,0,5.0,,0,20675,135194,70.4

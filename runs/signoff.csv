@@ -24,19 +24,19 @@ raisin_voq_1200,bench_idle_start_ns,101
 raisin_voq_1200,bench_latency_cycles,12
 raisin_voq_1200,bench_workload_end_ns,1659
 raisin_voq_1200,bench_workload_start_ns,176
-raisin_voq_1200,cell_area_um2,19388
-raisin_voq_1200,core_area_um2,60097.8
-raisin_voq_1200,die_area_um2,62234.8
+raisin_voq_1200,cell_area_um2,20675
+raisin_voq_1200,core_area_um2,61266.6
+raisin_voq_1200,die_area_um2,63424.2
 raisin_voq_1200,excepted_endpoints,8
 raisin_voq_1200,exceptions,8
-raisin_voq_1200,hold_slack_ns,0.005629
+raisin_voq_1200,hold_slack_ns,0.004988
 raisin_voq_1200,max_delays_ns,0.4
 raisin_voq_1200,period_ns,0.833
-raisin_voq_1200,power_mw,222.276
-raisin_voq_1200,setup_slack_ns,0.013688
-raisin_voq_1200,synth_cells,105050
-raisin_voq_1200,timed_endpoints,110148
-raisin_voq_1200,wire_length_um,1.44203e+06
+raisin_voq_1200,power_mw,228.519
+raisin_voq_1200,setup_slack_ns,0.004839
+raisin_voq_1200,synth_cells,108844
+raisin_voq_1200,timed_endpoints,114980
+raisin_voq_1200,wire_length_um,1.52204e+06
 raisin_voq_rev2,bench_cycles_per_flit,16
 raisin_voq_rev2,bench_idle_end_ns,2110
 raisin_voq_rev2,bench_idle_start_ns,110
