@@ -82,7 +82,7 @@ max = 16.0
 figure = "bench_latency_cycles"
 max = 15
 
-# The outline of the 1.1 GHz part, so that the grade fits the same slot
+# The outline of revision 2 at 1.1 GHz, so that the grade fits the same slot
 [[goal]]
 figure = "die_area_um2"
-max = 62500
+max = 63700

@@ -1,8 +1,9 @@
 # Raisin-VOQ revision 2 sign-off configuration
 
-# Revision 2 is laid out from its own synthesis by revision 1's flow and settings, with the
-# same limits. Its RTL and bench are the patched copy that make writes under build/rev2.
-include = "signoff/raisin_voq.limits.toml"
+# Revision 2 is laid out from its own synthesis by revision 1's flow and settings, with its
+# own limits: revision 1's, with the die goal of revision 2's RTL. Its RTL and bench are the
+# patched copy that make writes under build/rev2.
+include = "signoff/raisin_voq_rev2.limits.toml"
 design = "build/rev2/design.json"
 patience = 3
 
