@@ -700,13 +700,14 @@ other flit held for it or leaving. Traffic between other ports does not contend
 with it.
 
 The matcher needs time to reach the sustained rate after a change that lines
-many ports up at once. With every ingress backlogged for every egress and all
-egress ports released in one cycle after a pause of all of them, the worst port
-and direction moves a flit every 17.3 to 17.9 cycles over the first 2,000
-cycles and every 16.0 to 20.6 cycles over the next 2,000, while the hold-outs,
-which all start counting at the release, take effect in turn. From 4,000
-cycles after the release at the latest it moves a flit every 16 cycles
-(test=matcher, seven seeds, run 034).
+many ports up at once. When every egress is released in one cycle after a
+pause of all of them, with every ingress backlogged, the worst port and
+direction moves a flit every 16.6 to 19.4 cycles over the first 2,000 cycles
+and at most every 20.4 cycles in any 2,000 cycles after that, while the
+hold-outs, which all start counting at the release, take effect in turn. From
+8,000 cycles after the release at the latest every port moves a flit every 16
+cycles each way (run 039: test=matcher in seven seeds, and ingress i sending
+flit k to egress (i + 3 + k) mod 8, at ``OQ_DEPTH`` 2 and 9).
 
 The testbench prints two figures:
 

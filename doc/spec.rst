@@ -181,22 +181,26 @@ clears the matcher's pending connection for e.
 source or a current flit with at most 8 beats left and ``hold[e]`` low. A
 connection stalled by a full egress queue is therefore never near its end.
 
-A current source can be connected before it has delivered beat 0, because an
-ingress is offered near the end of its running flit. If that flit then stops
-behind a pause on its own egress, the input register holds its beats and the
-new connection cannot start. The crossbar parks such a connection: when the
-current source has delivered no beat of its flit and its input register holds a
-beat for another egress whose ``hold`` is high, the source moves into the park
-mask of e (``park_mask``, one bit per ingress) and e is free for the next
-source or a new match. A parked source resumes as the current source, ahead of
-the next source, when e is free and its input register shows beat 0 for e. It
-also takes the place of a current source that has delivered no beat and is not
-ready, which is parked in turn. ``egr_switched`` pulses only for connections
-from the matcher, and a parked flit counts as granted to e for ``egr_up``. A
-parked source is not parked again, because it resumes only once its input
-register shows beat 0 for e. An ingress is offered for a match only while its
-input register is not stalled, so each ingress has at most one granted flit
-that has not started at its egress.
+A current source can be connected before it can deliver beat 0, because an
+ingress is offered near the end of its running flit. That flit may then stop
+behind a pause on its own egress, or because its sender stops inside it, and
+the new connection cannot start. The crossbar parks such a connection, whatever
+holds its source back. When the current source has delivered no beat of its
+flit and either its input register holds a beat for another egress whose
+``hold`` is high, or it has shown no beat 0 for e in 16 cycles in which
+``hold[e]`` was low (``wait_count``, ``START_WAIT``), the source moves into the
+park mask of e (``park_mask``, one bit per ingress) and e is free for the next
+source or a new match. A source that can deliver shows beat 0 within 8 cycles
+of becoming current in every run of the bench at ``OQ_DEPTH`` 2 (run 039). A
+parked source resumes as the current source, ahead of the next source, when e
+is free and its input register shows beat 0 for e. It also takes the place of a
+current source that has delivered no beat and is not ready, which is parked in
+turn. ``egr_switched`` pulses only for connections from the matcher, and a
+parked flit counts as granted to e for ``egr_up``. A parked source is not
+parked again, because it resumes only once its input register shows beat 0 for
+e. An ingress is offered for a match only while its input register is not
+stalled, so each ingress has at most one granted flit that has not started at
+its egress.
 
 The 1,024 bits of the eight input registers run west to east through the
 band, and the output multiplexers sit at the east side of the band next to the
@@ -833,9 +837,9 @@ no long branch, and drives a second one beside the clock pin
 (``clock_sram_delay``, ``BUFx8_ASAP7_75t_SL``). The second buffer adds about
 24 ps at SS and 14 ps at FF and brings the macro clock pins inside the
 registers' window, so the skew counted over every sink, SRAM clock pins
-included, meets 60 ps (41.1 ps at SS, run 035). Revision 1's layout keeps the
+included, meets 60 ps (37.9 ps at SS, run 040). Revision 1's layout keeps the
 single buffer, and its skew over every sink is 81.6 ps at SS. The macro's hold
-time of 50 ps needs hold buffers on the data inputs at FF, 3,714 on 1,566
+time of 50 ps needs hold buffers on the data inputs at FF, 4,538 on 1,708
 inputs in revision 2 against 1,200 on 752 in revision 1. Clocking the macro as
 a register would need two or three on each input. Its 50 ps setup time leaves
 room on the write paths, which start at registers beside the column, and the
@@ -960,11 +964,12 @@ accepted range, which gave 105,606 cells and 25,858 registers. The planned
 size of 85,000 placed cells is not reached at any depth, and nothing is
 removed from the function to reach it. The run records give the figures.
 
-Revision 2 synthesizes to 108,860 cells with 27,066 registers, 3,254 cells
+Revision 2 synthesizes to 108,512 cells with 27,098 registers, 2,906 cells
 more than revision 1, mostly the read buffer's fifth entry (135 registers in
 each ingress manager) and its wider multiplexers. At the same starting
-utilization its outline is 63,424 um2 against revision 1's 62,235 um2, and
-the layout has 135,091 cells after repair (run 035). The table below counts
+utilization its outline is 63,438 um2 against revision 1's 62,235 um2, and
+the layout has 138,142 cells after repair, 16,319 of them hold buffers
+(run 040). The table below counts
 revision 1.
 
 Cells by unit
@@ -1085,11 +1090,13 @@ egress rule of this specification, with the bench's tests of them. Revision 1's
 database.
 
 Revision 2 is laid out from its own synthesis with revision 1's flow scripts
-and settings in ``build/rev2``, with two settings of its own in
-``flow/revision2.mk``: the second buffer on each SRAM clock and the middle
-buffer balance to the 90th percentile (section Clock tree). Its targets are
-revision 1's. The outline follows its larger synthesized area at the same
-starting utilization of 63%, so it is larger than revision 1's.
+and settings in ``build/rev2``, with three settings of its own in
+``flow/revision2.mk``: the second buffer on each SRAM clock, the middle
+buffer balance to the 90th percentile and taps that group middle buffers
+within 80 um (section Clock tree). Its targets are
+revision 1's but the die area. The outline follows its larger synthesized
+area at the same starting utilization of 63%, so it is larger than revision
+1's, and its die goal is 63,700 um2 against revision 1's 62,500 um2.
 
 Speed grade 1.2 GHz
 ===================
@@ -1167,10 +1174,10 @@ mean leaf clock, and a register clocked later than the mean loses the
 difference. The cell figures come from the kit's Liberty views at SS (0.63 V,
 100 C), read at a 40 ps data edge, a 60 ps clock edge (the clock-path slew
 limit) and a 2.88 fF load. The clock figures are those of the clock report of
-run 035 at SS, on the tree of revision 2's layout, which the grade keeps. The
-trunk reaches the regional gates at 87.6 ps to 88.6 ps, the mean leaf of each
-region follows its gate by 215.6 ps to 228.3 ps, and the insertion delay is at
-most 327.9 ps on core_clk and 322.6 ps on cfg_clk. The SRAM view is
+run 040 at SS, on the tree of revision 2's layout, which the grade keeps. The
+trunk reaches the regional gates at 89.5 ps to 90.4 ps, the mean leaf of each
+region follows its gate by 220.7 ps to 240.0 ps, and the insertion delay is at
+most 339.0 ps on core_clk and 335.0 ps on cfg_clk. The SRAM view is
 characterized at the typical corner only, so the SRAM figures and the budgets
 built on them are estimates.
 
@@ -1206,34 +1213,34 @@ built on them are estimates.
      - the same view, on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``. The
        derate applies to the macro's delays and not to this check.
    * - SRAM clock lead
-     - -4 ps, 22 ps
+     - -17 ps, 16 ps
      - each macro is clocked through two buffers from the tap net of a middle
        buffer of its region (section Clock tree). Against the mean leaf of
-       that region the macros range from 4.4 ps behind it to 22.4 ps ahead of
+       that region the macros range from 16.8 ps behind it to 15.6 ps ahead of
        it. A read budget takes the latest macro clock and a write budget the
        earliest.
    * - gate lead
-     - 229 ps
-     - regional gate to mean leaf, at most 228.3 ps
+     - 241 ps
+     - regional gate to mean leaf, at most 240.04 ps
    * - OCV in one region
-     - 23 ps
-     - 5% early and 5% late on the 229 ps below the regional gate
+     - 24 ps
+     - 5% early and 5% late on the 241 ps below the regional gate
    * - OCV from the root
-     - 33 ps
-     - 5% early and 5% late on the 328 ps insertion delay. The clock paths of
+     - 34 ps
+     - 5% early and 5% late on the 339 ps insertion delay. The clock paths of
        two regions part at the root, and the two trees of a crossing share no
        path in the block.
    * - spread between regions
      - 20 ps
-     - the target between regional gates, which also covers the 12.9 ps
-       between the earliest and the latest mean leaf of the regions (303.5 ps
-       and 316.4 ps)
+     - the target between regional gates, which also covers the 18.9 ps
+       between the earliest and the latest mean leaf of the regions (310.7 ps
+       and 329.6 ps)
    * - OCV at a port
-     - 16 ps
-     - 5% of the 328 ps insertion delay of the port register
+     - 17 ps
+     - 5% of the 339 ps insertion delay of the port register
    * - OCV on the trunk
-     - 4 ps
-     - 5% of the 88.6 ps trunk
+     - 5 ps
+     - 5% of the 90.4 ps trunk
 
 The grade moves every budget that depends on a period. They are listed
 tightest first. The 1.1 GHz column applies the same terms to that part's
@@ -1249,62 +1256,62 @@ section Gate enable budget.
      - 1.1 GHz
      - Derivation
    * - ``ing_valid`` pin to its regional gate
-     - 146 ps
-     - 188 ps
-     - 833 - 376 (input delay) - 229 (gate lead) - 48 (gate enable setup) - 30
-       (setup uncertainty) - 4 (OCV on the trunk)
+     - 133 ps
+     - 175 ps
+     - 833 - 376 (input delay) - 241 (gate lead) - 48 (gate enable setup) - 30
+       (setup uncertainty) - 5 (OCV on the trunk)
    * - register to a flit output pin
-     - 326 ps
-     - 368 ps
-     - 833 - 376 (output delay) - 30 - 85 (clock-to-output) - 16 (OCV at a
+     - 325 ps
+     - 367 ps
+     - 833 - 376 (output delay) - 30 - 85 (clock-to-output) - 17 (OCV at a
        port)
    * - flit input pin to its first register
-     - 388 ps
-     - 430 ps
-     - 833 - 376 (input delay) - 30 - 23 (setup) - 16
+     - 387 ps
+     - 429 ps
+     - 833 - 376 (input delay) - 30 - 23 (setup) - 17
    * - leaf flop to the regional gate of another region
-     - 400 ps
-     - 476 ps
-     - 833 - 229 - 48 - 30 - 85 - 21 (OCV, 5% late on the 328 ps of the launch
+     - 388 ps
+     - 464 ps
+     - 833 - 241 - 48 - 30 - 85 - 21 (OCV, 5% late on the 339 ps of the launch
        clock and 5% early on the trunk) - 20 (spread between regions)
    * - leaf flop to its own regional gate
-     - 430 ps
-     - 506 ps
-     - 833 - 229 - 48 - 30 - 85 - 11 (OCV on the 229 ps below the gate)
+     - 417 ps
+     - 493 ps
+     - 833 - 241 - 48 - 30 - 85 - 12 (OCV on the 241 ps below the gate)
    * - SRAM read to a register (estimate)
-     - 513 ps
-     - 589 ps
-     - 833 - 30 - 240 (macro clock-to-output) - 23 - 23 (OCV in one region)
-       - 4 (latest macro clock, behind the mean)
+     - 499 ps
+     - 575 ps
+     - 833 - 30 - 240 (macro clock-to-output) - 23 - 24 (OCV in one region)
+       - 17 (latest macro clock, behind the mean)
    * - register to an SRAM input (estimate)
-     - 623 ps
-     - 699 ps
-     - 833 - 30 - 85 - 50 (macro setup) - 23 - 22 (largest clock lead)
+     - 628 ps
+     - 704 ps
+     - 833 - 30 - 85 - 50 (macro setup) - 24 - 16 (largest clock lead)
    * - register to register between regions on core_clk
-     - 642 ps
-     - 718 ps
-     - 833 - 30 - 85 - 23 - 33 (OCV from the root) - 20 (spread between
+     - 641 ps
+     - 717 ps
+     - 833 - 30 - 85 - 23 - 34 (OCV from the root) - 20 (spread between
        regions)
    * - crossing between core_clk and cfg_clk
-     - 662 ps
-     - 738 ps
-     - 833 - 30 - 85 - 23 - 33 (OCV from the root)
+     - 661 ps
+     - 737 ps
+     - 833 - 30 - 85 - 23 - 34 (OCV from the root)
    * - register to register in one region on core_clk
-     - 672 ps
-     - 748 ps
-     - 833 - 30 - 85 - 23 - 23
+     - 671 ps
+     - 747 ps
+     - 833 - 30 - 85 - 23 - 24
    * - register to an AXI4-Lite output pin
-     - 866 ps
-     - 957 ps
-     - 1,666 - 669 (output delay) - 30 - 85 - 16
+     - 865 ps
+     - 956 ps
+     - 1,666 - 669 (output delay) - 30 - 85 - 17
    * - AXI4-Lite input pin to its first register
-     - 928 ps
-     - 1,019 ps
-     - 1,666 - 669 (input delay) - 30 - 23 - 16
+     - 927 ps
+     - 1,018 ps
+     - 1,666 - 669 (input delay) - 30 - 23 - 17
    * - register to register on cfg_clk
-     - 1,505 ps
-     - 1,657 ps
-     - 1,666 - 30 - 85 - 23 - 23
+     - 1,504 ps
+     - 1,656 ps
+     - 1,666 - 30 - 85 - 23 - 24
 
 The ``ing_valid`` path stays the tightest in the block. It loses 42 ps, because
 the input delay falls by 34 ps while the period falls by 76 ps. Its enable is
@@ -1312,13 +1319,13 @@ still one OR gate deep and its pins still sit at the point of the west edge
 nearest the root, and the grade keeps the gates and the tree, so it can gain
 only on the OR gate and its wires. The flit input budget also covers
 ``egr_pause``, which reaches the load enable of its egress output register
-within the same 388 ps. The enables of the egress gates and of the matcher's
+within the same 387 ps. The enables of the egress gates and of the matcher's
 gate take pending connections and requests from other regions, so those terms
-have the 400 ps of a gate in another region.
+have the 388 ps of a gate in another region.
 
 Every crossbar stage and every matcher iteration starts in an ingress region
 and ends in the region of the matcher and crossbar, or the other way, so it
-must fit the 642 ps of a stage between regions. The crossbar stage from the
+must fit the 641 ps of a stage between regions. The crossbar stage from the
 input registers to the output registers includes the return of ``xi_taken``
 to the load enable of the 128-bit input register of its ingress port, so it
 crosses the band twice. The matcher runs one request-grant-accept iteration
@@ -1330,10 +1337,10 @@ core_clk and cfg_clk are edge-aligned, so a path from a core_clk register to a
 cfg_clk register, or back, is timed over one core period, from one edge to the
 next edge of the other clock. The register block's RX and TX counters take
 their event pulses straight into their enables, and in revision 2 into the
-value that a clear loads, so these paths have the 662 ps of a crossing. The
+value that a clear loads, so these paths have the 661 ps of a crossing. The
 discard events are sampled into registers first. The 32-bit counter adds, the
 sum over the eight ingress ports and the clear decode are cfg_clk paths with
-1,505 ps.
+1,504 ps.
 
 Hold
 ----
@@ -1356,27 +1363,27 @@ need hold delay at every corner:
    * - register to an SRAM input (estimate)
      - 50 ps macro hold on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``,
        and 10 ps hold uncertainty
-     - hold buffers ahead of the macro pins, 3,714 on 1,566 inputs, which
-       leave at least 15.4 ps of hold slack at FF (run 035). The macro clocks
-       range from 0.3 ps behind to 20.5 ps ahead of the mean leaf of their
-       region at FF (clock report of run 035).
+     - hold buffers ahead of the macro pins, 4,538 on 1,708 inputs, which
+       leave at least 12.6 ps of hold slack at FF (run 040). The macro clocks
+       range from 6.9 ps behind to 14.8 ps ahead of the mean leaf of their
+       region at FF (clock report of run 040).
    * - crossing between core_clk and cfg_clk
-     - the capture register's hold time, 10 ps hold uncertainty and 20 ps of
+     - the capture register's hold time, 10 ps hold uncertainty and 21 ps of
        OCV at FF, 5% early and 5% late on the insertion delay of the two
-       trees (200.8 ps and 208.1 ps mean at FF, clock report of run 035),
+       trees (207.6 ps and 212.9 ps mean at FF, clock report of run 040),
        which share no path in the block
      - hold buffers where the launch register's clock-to-output and the
        logic fall short. The launch registers stay LVT.
 
 An LVT register at FF with a 40 ps clock edge and a light load gives 32 ps
 of clock-to-output with the early derate. A register that drives a macro pin
-directly is then about 28 ps short of the 60 ps of macro hold and uncertainty
-at the latest macro clock and about 8 ps short at the earliest, and more if it
+directly is then about 35 ps short of the 60 ps of macro hold and uncertainty
+at the latest macro clock and about 13 ps short at the earliest, and more if it
 is clocked ahead of its region's mean, so every macro input needs hold delay.
 Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``, takes about
-30 ps to 45 ps at SS out of the 623 ps from a register to an SRAM input, and
-the macro inputs keep at least 383 ps of setup slack at SS at 1.1 GHz
-(run 035). A crossing pair of LVT registers with no logic between them is a few
+30 ps to 45 ps at SS out of the 628 ps from a register to an SRAM input, and
+the macro inputs keep at least 474 ps of setup slack at SS at 1.1 GHz
+(run 040). A crossing pair of LVT registers with no logic between them is a few
 picoseconds short at FF, so hold repair gives it the delay. An SLVT launch
 register would widen the gap, and the grade's ECO keeps every register as it
 is.
@@ -1393,7 +1400,7 @@ The grade keeps every other target of the 1.1 GHz part:
 * setup uncertainty of 30 ps, hold uncertainty of 10 ps and 5% OCV, with setup
   at SS and hold at SS and FF
 * the outline, macro placement and pin edges of sections Floorplan, Macros
-  and Pins, a die area of at most 62,500 um2, and signals on M1 to M7
+  and Pins, a die area of at most 63,700 um2, and signals on M1 to M7
 * SLVT cells at most 32% of all cells, as in section Cell mix
 * idle power at most 15% of full load, and static IR drop at most 3% of each
   rail with 4.4 mW for each SRAM macro (4 mW scaled with the clock), about
@@ -1530,7 +1537,9 @@ ports, allows.
        pauses, a pause in each cycle of a flit. In revision 2 also a
        connection whose source stalls behind a pause on another egress, for
        pauses rising 3 to 14 cycles after the first beat out, alone and with
-       a hold-out on that egress
+       a hold-out on that egress, and an egress released while the ingress
+       connected to it is stopped after beat 7 to 14 of a flit for another
+       egress, which must serve a third ingress at a flit every 16 cycles
 
 In test=matcher, each flit must leave within 2,048 cycles of its first beat,
 except flits held behind a paused egress.
