@@ -2,20 +2,17 @@
 Raisin-VOQ Integration Notes
 ===============================
 
-Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 256.446 um wide and
+Raisin-VOQ is delivered as one hard block, ``raisin_voq``, 256.500 um wide and
 247.320 um tall in ASAP7. Its ingress ports are on the west edge, its egress
 ports on the east edge, AXI4-Lite and scan on the south edge, and clocks and
 resets at the center of the north edge. What the ports and registers do is
 specified in Raisin-VOQ Interface. The hand-off is revision 2 with its port
-repairs at 1.1 GHz, laid out from its own synthesis (run 035), and its 1.2 GHz
+repairs at 1.1 GHz, laid out from its own synthesis (run 040), and its 1.2 GHz
 grade, a timing ECO of that layout described in section Speed grade 1.2 GHz,
-whose layouts commit ``5d17d12`` builds. Revision 2's sign-off is
-run 036 and the grade's run 037. Neither is signed off, because both end
-OPEN on the locked die goal, which the larger repaired RTL cannot meet at the
-required starting utilization. The figures below come from revision 2's final layout of run 035, which
-run 036 mended on its ``test_mode`` net alone, and from the views that ``make
-views`` wrote from the mended layout, unless they name the grade or a
-sign-off.
+whose layouts commit ``0922fdc`` builds. Both passed sign-off, revision 2 in
+run 041 and the grade in run 042. The figures below come from revision 2's final layout of
+run 040 and from the views that ``make views`` wrote from it, unless they name
+the grade or a sign-off.
 
 A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
 hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
@@ -40,7 +37,7 @@ Software that never writes the counters sees no difference but the ``ID``
 value.
 
 At the ports, the logic around the block can rely on these rules of
-Raisin-VOQ Interface, which revision 2's testbench checks (run 034):
+Raisin-VOQ Interface, which revision 2's testbench checks (runs 034 and 039):
 
 * Once beat 0 of a flit has left, ``egr_valid`` is low inside the flit only in
   the cycle after a cycle with ``egr_pause`` high, or while the next beat is
@@ -51,13 +48,13 @@ Raisin-VOQ Interface, which revision 2's testbench checks (run 034):
   because its ingress stalls behind a pause on another egress, its own egress
   delivers the next flit for it from another ingress, and the waiting flit
   follows. A sender that stops inside a flit delays the other ingress ports
-  only in their flits for the egress that its flit is on.
+  only in their flits for the egress that its flit is on. An egress that is
+  to take the next flit of that ingress serves the other ingress ports after
+  at most 16 cycles, and takes that flit once it can start.
 * Each port moves a flit every 16 cycles each way. When every egress is
   released in one cycle after a pause of all of them, with every ingress
-  backlogged for every egress, the worst port moves a flit every 17.3 to
-  17.9 cycles over the first 2,000 cycles and every 16.0 to 20.6 cycles over
-  the next 2,000, and every 16 cycles from 4,000 cycles after the release at
-  the latest (section Throughput and latency).
+  backlogged, the rate returns to a flit every 16 cycles at every port within
+  8,000 cycles (Raisin-VOQ Interface, section Throughput and latency).
 
 
 Speed grade 1.2 GHz
@@ -67,9 +64,9 @@ The 1.2 GHz grade is revision 2 with faster logic. Its function, registers,
 ``ID`` value, outline, pins, clock tree, scan chains and port order are
 revision 2's, so it takes the same place in the chip, and software cannot
 tell the two apart. It is a timing ECO of revision 2's routed layout, which
-changed 1,226 cells in place, mostly LVT logic cells swapped for their SLVT
-twins, and added 102, with no cell moved (Raisin-VOQ Specification, section
-Timing ECO, and run 037).
+changed 2,290 cells in place, mostly LVT logic cells swapped for their SLVT
+twins, and added 69, with no cell moved (Raisin-VOQ Specification, section
+Timing ECO, and run 040).
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +125,14 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 037), fed at
-the M9 straps as in section Power, gives 228.5 mW on the workload test
+The grade draws more power at the higher clock. Its sign-off (run 042), fed at
+the M9 straps as in section Power, gives 230.1 mW on the workload test
 at TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of
-1.62% on VDD and 1.66% on VSS. Both figures are estimates, because the SRAM has a typical view
-only. The standard cells draw 2.40 mW idle and 122.3 mW at full load at TT, a
-ratio of 1.96% (``make grade-check-power``, run 035). In the flow's timing the
-grade keeps +4.8 ps of setup at SS, on a path inside the block, and +9.8 ps of
-hold at FF, and the ``ing_valid`` paths keep at least +10.7 ps (run 037).
+1.71% on VDD and 1.77% on VSS. Both figures are estimates, because the SRAM has a typical view
+only. The standard cells draw 2.63 mW idle and 123.7 mW at full load at TT, a
+ratio of 2.13% (``make grade-check-power``, run 040). In the flow's timing the
+grade keeps +5.7 ps of setup at SS, on a path inside the block, and +10.0 ps of
+hold at FF, and the ``ing_valid`` paths keep at least +9.9 ps (run 040).
 
 ``make views`` writes the grade's views into ``build/views_1200`` by the same
 rules and with the same files as revision 2's in section Hand-off views, from
@@ -180,7 +177,7 @@ and the westmost bit on the south edge.
    * - south
      - test (34) and AXI4-Lite (106)
      - M5
-     - x 58.7 um to 197.7 um, from west to east ``scan_in``, ``test_mode``,
+     - x 58.8 um to 197.8 um, from west to east ``scan_in``, ``test_mode``,
        ``scan_en``, the AXI4-Lite buses ``s_axi_awaddr``, ``s_axi_wdata``,
        ``s_axi_wstrb``, ``s_axi_bresp``, ``s_axi_araddr``, ``s_axi_rdata`` and
        ``s_axi_rresp``, the ten single-bit handshake pins, and ``scan_out``
@@ -220,7 +217,7 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
 latency below, at each corner. The clock check of revision 2's final layout
-(``make rev2-check-clocks``, run 035) gives these arrivals over every register
+(``make rev2-check-clocks``, run 040) gives these arrivals over every register
 and SRAM clock pin, as the mean of early and late arrival under the 5%
 derates.
 
@@ -234,27 +231,27 @@ derates.
      - cfg_clk mean
      - cfg_clk range
    * - SS
-     - 308.1 ps
-     - 286.8 ps to 327.9 ps
-     - 312.2 ps
-     - 306.6 ps to 322.6 ps
+     - 318.9 ps
+     - 301.1 ps to 339.0 ps
+     - 318.9 ps
+     - 315.9 ps to 335.0 ps
    * - TT
-     - 238.2 ps
-     - 219.2 ps to 252.9 ps
-     - 244.6 ps
-     - 240.0 ps to 249.9 ps
+     - 246.4 ps
+     - 229.6 ps to 262.5 ps
+     - 249.9 ps
+     - 247.0 ps to 261.3 ps
    * - FF
-     - 200.8 ps
-     - 182.7 ps to 214.8 ps
-     - 208.1 ps
-     - 202.8 ps to 210.6 ps
+     - 207.6 ps
+     - 190.7 ps to 221.4 ps
+     - 212.5 ps
+     - 209.7 ps to 220.9 ps
 
-The lowest core_clk arrivals are at SRAM clock pins. Every figure meets the
+The SRAM clock pins lie inside the same range (302.1 ps to 332.0 ps at SS). Every figure meets the
 specification's 380 ps of insertion delay and 60 ps of skew. The timing models
 carry the tree as the minimum and maximum clock tree path of each clock pin.
 At the smallest input slew of their tables they give the paths below for
-revision 2 (run 035), and the grade's models differ from them by at most
-0.2 ps.
+revision 2 (run 040), and the grade's models differ from them by at most
+0.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +261,14 @@ revision 2 (run 035), and the grade's models differ from them by at most
      - core_clk
      - cfg_clk
    * - SS
-     - 257.9 ps to 315.4 ps
-     - 280.6 ps to 306.5 ps
+     - 270.6 ps to 326.7 ps
+     - 290.7 ps to 318.7 ps
    * - TT
-     - 200.6 ps to 246.1 ps
-     - 223.2 ps to 240.5 ps
+     - 210.2 ps to 255.8 ps
+     - 230.7 ps to 251.6 ps
    * - FF
-     - 169.6 ps to 211.6 ps
-     - 192.2 ps to 204.9 ps
+     - 176.9 ps to 217.8 ps
+     - 198.3 ps to 214.9 ps
 
 
 Resets
@@ -318,23 +315,23 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - M8
      - 15
      - horizontal, lower edges at y 3.36 um + 16.2 um k, from x 2.16 um to
-       254.29 um
+       254.34 um
    * - ``VDD``
      - M8
      - 15
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
-       254.29 um
+       254.34 um
 
-Connect your grid to every strap. Revision 2's sign-off (run 036) feeds each
-supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.49%
-on VDD and 1.52% on VSS (10.4 mV and 10.7 mV of 0.7 V), so the block uses
+Connect your grid to every strap. Revision 2's sign-off (run 041) feeds each
+supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.57%
+on VDD and 1.62% on VSS (11.0 mV and 11.4 mV of 0.7 V), so the block uses
 about half of the specification's 3% per rail. Drops in a hierarchy add, so
 the drop of your grid down to the straps must fit in what the chip's own limit
-leaves. For a chip limit of 3% that is 1.51% on VDD and 1.48% on VSS. The same
-run gives 209.1 mW on the workload test at TT. Each SRAM macro is counted at
-4 mW, so both figures are estimates. The standard cells draw 2.22 mW idle and
-112.1 mW at full load at TT, a ratio of 1.98% (``make rev2-check-power``,
-run 035).
+leaves. For a chip limit of 3% that is 1.43% on VDD and 1.38% on VSS. The same
+run gives 210.5 mW on the workload test at TT. Each SRAM macro is counted at
+4 mW, so both figures are estimates. The standard cells draw 2.41 mW idle and
+113.3 mW at full load at TT, a ratio of 2.13% (``make rev2-check-power``,
+run 040).
 
 
 Keep-outs and routing layers
@@ -356,7 +353,7 @@ Each budget counts from the mean clock arrival at the block's registers. An
 input may arrive as late as its budget after that edge and must hold until the
 edge itself. An output is valid one period minus its budget after that edge
 and changes no earlier than the edge. Measured from the edge at the core_clk
-pin, a flit input at SS may therefore arrive up to 308.1 + 410 = 718.1 ps late.
+pin, a flit input at SS may therefore arrive up to 318.9 + 410 = 728.9 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -403,11 +400,12 @@ not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
 Specification, section Gate enable budget), so their input budget cannot be
-traded. On the final layout of run 035 the flow's timing gives these paths
-+76.0 ps or more. It gives +41.1 ps of setup at SS and +9.8 ps of hold at FF
-over the whole block, and the worst port path, +41.2 ps at SS, runs from
-``egr_pause[3]`` into its egress queue. Of the block's 12,963 hold buffers,
-5,993 sit at the input ports and 3,714 on the SRAM inputs (run 035). Every
+traded. On the final layout of run 040 the timer gives these paths +30.1 ps
+or more at SS. The flow's timing gives +11.5 ps of setup at SS and +10.0 ps
+of hold at FF over the whole block, and its worst path, the worst port path
+too, runs from ``egr_pause[0]`` into its egress queue. Of the block's 16,319
+hold buffers, 8,277 sit at the input ports and 4,538 on the SRAM inputs
+(run 040). Every
 output is driven by a register.
 
 
@@ -418,7 +416,7 @@ The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
 ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
 data that it shifts where it passes an odd number of inversions. The SRAM
 macros are not in the chains. The table comes from the scan shift check of
-revision 2's final layout (``make rev2-check-scan``, run 035), which shifted a
+revision 2's final layout (``make rev2-check-scan``, run 040), which shifted a
 pattern through every chain without a wrong bit. The grade's chains are the
 same.
 
@@ -431,67 +429,67 @@ same.
      - Functional clock
      - Polarity from ``scan_in`` to ``scan_out``
    * - 0
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 1
-     - 1,741
-     - core_clk
-     - inverted
-   * - 2
-     - 1,742
+     - 1,744
      - core_clk
      - kept
+   * - 2
+     - 1,743
+     - core_clk
+     - inverted
    * - 3
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 4
-     - 1,741
+     - 1,744
      - core_clk
-     - inverted
+     - kept
    * - 5
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 6
-     - 1,742
-     - core_clk
-     - kept
-   * - 7
      - 947
      - cfg_clk
      - inverted
+   * - 7
+     - 1,744
+     - core_clk
+     - kept
    * - 8
-     - 1,742
+     - 1,744
      - core_clk
      - kept
    * - 9
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 10
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 11
-     - 1,741
+     - 1,744
      - core_clk
-     - inverted
+     - kept
    * - 12
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
    * - 13
-     - 1,742
-     - core_clk
-     - kept
-   * - 14
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
+   * - 14
+     - 1,744
+     - core_clk
+     - kept
    * - 15
-     - 1,741
+     - 1,743
      - core_clk
      - inverted
 
@@ -538,7 +536,7 @@ timing model is written in a session of its own with only its corner loaded.
 Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
-a view edited by a case in ``tests/cases``. On the layouts of run 037 all 12
+a view edited by a case in ``tests/cases``. On the layouts of run 040 all 12
 read-backs passed for revision 2 and all 12 for the grade, with the figures
 below.
 
@@ -585,25 +583,25 @@ The timer finds the following worst slack on the views.
      - Grade setup
      - Grade hold
    * - func, SS
-     - +37.2 ps
-     - +29.1 ps
-     - +4.8 ps
-     - +29.1 ps
+     - +11.3 ps
+     - +30.5 ps
+     - +5.7 ps
+     - +30.6 ps
    * - func, TT
-     - +159.2 ps
-     - +16.5 ps
-     - +117.9 ps
-     - +16.5 ps
+     - +142.6 ps
+     - +17.5 ps
+     - +108.9 ps
+     - +17.6 ps
    * - func, FF
-     - +209.5 ps
-     - +9.5 ps
-     - +167.5 ps
-     - +9.5 ps
+     - +195.7 ps
+     - +10.0 ps
+     - +158.1 ps
+     - +10.0 ps
    * - shift, SS
-     - +255.1 ps
-     - +29.1 ps
-     - +255.1 ps
-     - +29.1 ps
+     - +166.3 ps
+     - +30.5 ps
+     - +166.2 ps
+     - +30.4 ps
 
 Note the following before you use the views:
 

@@ -302,8 +302,8 @@ egr_up
 ``egr_up[j]`` rises at edge t+1 when ``PORT_ENABLE`` bit 8+j is set in cycle t
 as seen by the core, and the core is out of reset. When the bit is cleared,
 egress j takes part in no new match. Flits already granted to it (the running
-one, one pending, and any that wait behind a pause on another egress, a
-granted flit counting as started) are delivered in full, and its queue drains
+one, one pending, and any that wait behind a pause on another egress or
+behind a sender stopped inside a flit, a granted flit counting as started) are delivered in full, and its queue drains
 after any pause. ``egr_up`` is low from cycle t+1,
 where t is the first cycle in which the core sees the bit clear, no beat of a
 flit granted to j remains to be delivered, and ``egr_valid[j]`` is low. It

@@ -1539,7 +1539,9 @@ ports, allows.
        pauses rising 3 to 14 cycles after the first beat out, alone and with
        a hold-out on that egress, and an egress released while the ingress
        connected to it is stopped after beat 7 to 14 of a flit for another
-       egress, which must serve a third ingress at a flit every 16 cycles
+       egress, which must serve a third ingress at a flit every 16 cycles,
+       and, for stops of 2 to 10 cycles, must first deliver the flit of the
+       ingress connected to it before a flit sent after its release
 
 In test=matcher, each flit must leave within 2,048 cycles of its first beat,
 except flits held behind a paused egress.

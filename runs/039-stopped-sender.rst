@@ -34,6 +34,28 @@ every stop, at both depths, and every flit of C leaves once its sender goes
 on. All twelve runs pass in the Verilator build at depths 2 and 9 and in the
 four-state simulator at depth 2.
 
+A second new section checks the other side of the rule: with the same input
+but a stop of 2 to 10 cycles after beat 12, Y's pause falling in the first
+cycle of the stop and D sending one flit to Y three cycles later, C is
+connected first and shows beat 0 within 16 cycles, so its flit must leave on
+Y before D's. It does, 16 to 26 cycles after the release, with D's 16 cycles
+later, at both depths and in the four-state simulator. A copy of the
+crossbar with ``|park_ready`` held at 1 in ``to_park``, the control mutant
+that survived run 036 and this layout's sign-off (run 041), parks every
+waiting source at once and fails it::
+
+  short stop: a flit that ingress D sent after egress Y's release left before the flit of
+  ingress C, connected to Y first, whose sender was stopped for 2 4 6 8 10 cycles
+
+A sweep of the same input over stops after beats 10 to 14, stops of 2 to 10
+cycles, releases 2 cycles before to 2 cycles after the stop and D 2 to 5
+cycles after the release kept C first in all 1,800 cases on the repaired RTL,
+and the mutant put D first in 1,394. The mutant with ``cur_xi_valid``
+inverted only delays the parking behind a held egress of an odd-numbered
+ingress until the 16-cycle limit: in test=pause_edge the next source's first
+flit then left 14 or 15 cycles after its first beat instead of 11 to 13, which
+no check of the bench bounds, so it still survives.
+
 Held benches on the new RTL: revision 2's bench of commit c365f30 passes all
 twelve runs. Release 1.3's revision 2 bench fails test=matcher as before, for
 the reason already listed in ``tb/pending`` (``flit of ingress 1 for egress 1

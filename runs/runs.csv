@@ -44,3 +44,8 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 036,2026-12-26,whole sign-off of revision 2's new layout on c65f6f9 with --record beside the CI rehearsal: SIGNOFF FAIL (26 passed; electrical failed on test_mode's restored port buffer at 398 ps; die goal open and listed; setup +36.1 ps; hold +4.9 ps at FF); the ECO stage's second slew repair mends it,signoff,36.1,0,4.9,,0,20667,135091,70.7
 038,2026-12-26,CI on a clean clone of c65f6f9 with CI_THREADS=9 beside the sign-off of run 036 (66 of 66 steps in 3756 s; revision 1's final DEF a4a13fe1),final,41.1,0,9.8,,0,20667,135091,70.4
 037,2026-12-26,whole sign-off of the 1.2 GHz grade on revision 2's mended layout (5d17d12) with --record: SIGNOFF OPEN (28 passed; open only the locked die goal; setup +4.8 ps; hold +5.0 ps at FF; frozen 7 of 7); revision 2's electrical check on the mended layout passed 13 of 13,signoff,4.8,0,5.0,,0,20675,135194,70.4
+039,2026-12-26,parking of a current source that shows no beat 0 in 16 free cycles (eco/port_repair.patch at 0922fdc and 09824b9): the stopped-sender test fails on the RTL of c365f30 (0 flits) and passes after (43); the short-stop test catches the |park_ready mutant; settling 16 cycles per flit from 8000 cycles after a release of every egress on both RTLs,bench,,,,,,,,
+040,2026-12-26,revision 2 laid out again at 0922fdc from the repaired RTL and the grade's ECO on it; die 63438 um2; skew over every sink 37.9 ps at SS; grade +5.7 ps (69 added and 2290 changed in place); 16319 hold buffers,final,11.5,0,10.0,,0,21019,138142,71.0
+041,2026-12-26,whole sign-off of revision 2 on the layout of run 040 with --record: SIGNOFF PASS (28 passed; setup +13.8 ps; hold +9.5 ps at FF; die goal 63438 of 63700 um2),signoff,13.8,0,9.5,,0,21019,138142,71.0
+042,2026-12-26,whole sign-off of the 1.2 GHz grade on the layout of run 040 with --record: SIGNOFF PASS (29 passed; setup +8.6 ps; hold +9.5 ps at FF; frozen 7 of 7; 69 added and 2290 resized and 256 nets),signoff,8.6,0,9.5,,0,21024,138211,71.2
+043,2026-12-26,CI on a clean clone of 9e779b6 with CI_THREADS=9 beside the sign-offs of runs 041 and 042 (66 of 66 steps in 3702 s; final DEFs a4a13fe1 27e8e672 02dcb664 as on the main checkout),final,11.5,0,10.0,,0,21019,138142,71.0
