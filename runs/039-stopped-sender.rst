@@ -41,7 +41,7 @@ connected first and shows beat 0 within 16 cycles, so its flit must leave on
 Y before D's. It does, 16 to 26 cycles after the release, with D's 16 cycles
 later, at both depths and in the four-state simulator. A copy of the
 crossbar with ``|park_ready`` held at 1 in ``to_park``, the control mutant
-that survived run 036 and this layout's sign-off (run 041), parks every
+that survived run 036 and the whole sign-offs of runs 041 and 042, parks every
 waiting source at once and fails it::
 
   short stop: a flit that ingress D sent after egress Y's release left before the flit of
@@ -55,6 +55,14 @@ inverted only delays the parking behind a held egress of an odd-numbered
 ingress until the 16-cycle limit: in test=pause_edge the next source's first
 flit then left 14 or 15 cycles after its first beat instead of 11 to 13, which
 no check of the bench bounds, so it still survives.
+
+With the short-stop test, after the whole sign-offs of runs 041 and 042, the
+function checks of both configurations ran again on the unchanged RTL
+(``make rev2-check-function`` and the same checks of the grade's
+configuration, each with its own output folder): lock 3 of 3, design 14 of
+14, bench 17 of 17, coverage 100% of lines and branches, and mutants 30 of 30
+and 18 of 20 in control logic in each. The survivors are ``cur_xi_valid``
+inverted and ``start_accept`` held at 0.
 
 Held benches on the new RTL: revision 2's bench of commit c365f30 passes all
 twelve runs. Release 1.3's revision 2 bench fails test=matcher as before, for

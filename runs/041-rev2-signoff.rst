@@ -38,5 +38,6 @@ of egress queue 0 (run 040). Hold at FF is now above the ECO stage's aim of
 5 ps in both modes. The same three control mutants survive within the bars:
 ``start_accept`` held at 0 in the read engine and two in the crossbar's
 parking (``cur_xi_valid`` inverted and ``|park_ready`` held at 1 in
-``to_park``). The new test of run 039 does not catch them, and no better test
-was written in this run. The release bars were not applied.
+``to_park``). The stopped-sender test of run 039 does not catch them. The
+short-stop test, added after this run (run 039), catches the third. The
+release bars were not applied.
