@@ -49,3 +49,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 041,2026-12-26,whole sign-off of revision 2 on the layout of run 040 with --record: SIGNOFF PASS (28 passed; setup +13.8 ps; hold +9.5 ps at FF; die goal 63438 of 63700 um2),signoff,13.8,0,9.5,,0,21019,138142,71.0
 042,2026-12-26,whole sign-off of the 1.2 GHz grade on the layout of run 040 with --record: SIGNOFF PASS (29 passed; setup +8.6 ps; hold +9.5 ps at FF; frozen 7 of 7; 69 added and 2290 resized and 256 nets),signoff,8.6,0,9.5,,0,21024,138211,71.2
 043,2026-12-26,CI on a clean clone of 9e779b6 with CI_THREADS=9 beside the sign-offs of runs 041 and 042 (66 of 66 steps in 3702 s; final DEFs a4a13fe1 27e8e672 02dcb664 as on the main checkout),final,11.5,0,10.0,,0,21019,138142,71.0
+044,2026-12-27,CI alone on a clean clone of 3419dbe with an empty home folder (66 of 66 steps in 2658 s; final DEFs a4a13fe1 27e8e672 02dcb664),final,11.5,0,10.0,,0,21019,138142,71.0

@@ -126,7 +126,8 @@ Closed in this version:
   every step. A clean clone of commit `9e779b6`, with an empty home folder,
   passed all 66 steps beside the two sign-offs (run 043). Revision 1's final
   DEF rebuilt there byte for byte (a4a13fe1), and revision 2's and the
-  grade's equal the main checkout's.
+  grade's equal the main checkout's. CI alone on a clean clone of commit
+  `3419dbe` passed all 66 steps in 2,658 s (run 044).
 - The hand-off views of revision 2 and the grade (`make views`): GDS, LEF,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and both
   modes' SDC, each read back and compared with the RTL ports (run 040).
@@ -163,8 +164,6 @@ Open, and not measured by a check:
   ports, so the 16-cycle limit parks such a source instead, and the next
   source's first flit leaves 14 or 15 cycles after its first beat instead of
   11 to 13, which no check of the bench bounds (run 039).
-- CI alone was not timed, and the short-stop test came after the commit that
-  CI was rehearsed on (run 043); CI's function check runs it.
 - Not covered by a test: a cfg reset whose discards outlast it (finding P-6),
   and the hold-out rule and the parking together with a hold already in
   force.
