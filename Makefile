@@ -60,7 +60,7 @@ CI_FLOW     := place route rev1-final
 CI_PLACED   := check-early check-floorplan
 CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
   equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks check-clock-slew \
-  $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) check-xprop check-mix check-route check-route-cases \
+  $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) case-extract_no_cuts check-xprop check-mix check-route check-route-cases \
   own-check-cases
 CI_STEPS     = rev2-src $(CI_REV2_FLOW) $(CI_GRADE_FLOW) $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) \
   $(CI_REV2_PLACED) $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases check-grades

@@ -64,6 +64,154 @@ proc route_and_extract {stage} {
   read_modes
 }
 
+# Parasitics of the layout as the sign-off command reads them: the layout written as DEF
+# and extracted in OpenROAD's extractor, the engine that the sign-off command runs
+# (scripts/extract_rcx.tcl)
+proc signoff_parasitics {name} {
+  set def $::env(RESULTS_DIR)/$name.rcx.def
+  set spef $::env(RESULTS_DIR)/$name.rcx.spef
+  set log $::env(LOG_DIR)/${name}_rcx.log
+  write_def $def
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -threads $::env(CLOCK_SLEW_THREADS) \
+      -no_splash -exit scripts/extract_rcx.tcl > $log 2>@1} error]} {
+    error "the extraction of $def failed, see $log: $error"
+  }
+  file delete $def
+  return $spef
+}
+
+# Tree nets from the register and macro clock pins up to the gates, each with its driver:
+# a buffer or a gate's clock output
+proc clock_tree_drivers {} {
+  set drivers {}
+  dict for {region iterms} [clock_sinks] {
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      while {$net ne "NULL" && ![dict exists $drivers [$net getName]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          set input [$inst findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+          set input [$inst findITerm A]
+        } else {
+          break
+        }
+        dict set drivers [$net getName] $driver
+        set net [$input getNet]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Repair the edges of the clock tree on the sign-off command's parasitics. Its extractor
+# keeps a long straight wire as one resistor with the wire's coupling at its ends, so the
+# far end of a long tree wire sees a slower edge than the layout tool's own extraction
+# gives. Each round extracts the layout so, reads every tree pin's slew, the larger of rise
+# and fall at the slowest corner loaded, and mends each net with a load slower than
+# CLOCK_SLEW_AIM:
+# - where the wire makes most of the edge (the load's slew exceeds the driver's by
+#   CLOCK_SLEW_WIRE or more), a repeater at the middle of the way from the driver to those
+#   loads drives them;
+# - where the driver makes most of it, a buffer driver is upsized within CTS_BUF_CELLS;
+# - a gate's clock output, or the largest buffer, is left and listed.
+# The new repeaters and the upsized buffers are legalized with every other cell locked, and
+# the nets routed again.
+# The rounds end when no net can be mended, or after CLOCK_SLEW_ROUNDS of mending, and the
+# last reading is logged.
+proc repair_clock_slew {stage spef_stage} {
+  set block [ord::get_db_block]
+  set aim $::env(CLOCK_SLEW_AIM)
+  set sizes $::env(CTS_BUF_CELLS)
+  set spef $::env(RESULTS_DIR)/$spef_stage.spef
+  for {set round 1} {1} {incr round} {
+    read_spef [signoff_parasitics ${stage}_$round]
+    set drivers [clock_tree_drivers]
+    set repeats {}
+    set upsizes {}
+    set left {}
+    set worst 0.0
+    set worst_pin none
+    dict for {name driver} $drivers {
+      set net [$block findNet $name]
+      set driver_slew [get_property [iterm_pin $driver] slew_max]
+      set slow {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set slew [get_property [iterm_pin $load] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name [iterm_pin $load]]
+        }
+        if {$slew > $aim} {
+          lappend slow [list $load $slew]
+        }
+      }
+      if {![llength $slow]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set far [tcl::mathfunc::max {*}[lmap entry $slow {lindex $entry 1}]]
+      set index [lsearch $sizes $master]
+      set text [format "%s (%s, %.1f ps) to %d loads up to %.1f ps" $name $master $driver_slew [llength $slow] $far]
+      if {$far - $driver_slew >= $::env(CLOCK_SLEW_WIRE)} {
+        dict set repeats $name [list $inst [lmap entry $slow {lindex $entry 0}]]
+        puts "Clock slew round $round: repeat $text"
+      } elseif {$index >= 0 && $index < [llength $sizes] - 1} {
+        dict set upsizes $name [list $inst [lindex $sizes $index+1]]
+        puts "Clock slew round $round: upsize $text"
+      } else {
+        lappend left $name
+        puts "Clock slew round $round: left $text, its driver is the largest of its kind"
+      }
+    }
+    puts [format "Clock slew round %d: worst %.1f ps at %s on the sign-off parasitics, aim %.1f ps, %d repeaters, %d upsized, %d left" \
+      $round $worst $worst_pin $aim [dict size $repeats] [dict size $upsizes] [llength $left]]
+    read_spef $spef
+    read_modes
+    if {(![dict size $repeats] && ![dict size $upsizes]) || $round > $::env(CLOCK_SLEW_ROUNDS)} {
+      return
+    }
+
+    set masters [lock_placement]
+    global_route -start_incremental
+    dict for {name entry} $upsizes {
+      lassign $entry inst cell
+      set object [get_cells [string map {\\ ""} [$inst getName]]]
+      unset_dont_touch $object
+      unset_dont_touch [get_nets [string map {\\ "" [ \\[ ] \\]} $name]]
+      replace_cell $object $cell
+      $inst setPlacementStatus PLACED
+    }
+    dict for {name entry} $repeats {
+      lassign $entry inst loads
+      unset_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
+      unset_dont_touch [get_nets [string map {\\ "" [ \\[ ] \\]} $name]]
+      foreach load $loads {
+        unset_dont_touch [get_cells [string map {\\ ""} [[$load getInst] getName]]]
+      }
+      lassign [$inst getLocation] dx dy
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [[$load getInst] getLocation] 0}]] / double([llength $loads])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [[$load getInst] getLocation] 1}]] / double([llength $loads])}]
+      insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins [lmap load $loads {iterm_pin $load}] \
+        -location [list [um [expr {round(($dx + $cx) / 2)}]] [um [expr {round(($dy + $cy) / 2)}]]] \
+        -buffer_name clock_slew -net_name clock_slew
+    }
+    release_placement $masters
+    set spef_stage ${stage}_$round
+    route_and_extract $spef_stage
+    set spef $::env(RESULTS_DIR)/$spef_stage.spef
+  }
+}
+
 # Time the routed layout on its extracted parasitics
 read_spef $::env(RESULTS_DIR)/route.spef
 read_modes
@@ -80,6 +228,10 @@ release_placement $masters
 route_and_extract eco_balance
 report_clock_tree $::env(REPORTS_DIR)/eco_balance_clock.rpt
 report_corners $::env(REPORTS_DIR)/eco_balance_timing.rpt
+
+# Repair the clock tree's edges as the sign-off command's extractor reads them, now that
+# every tree buffer is in place
+repair_clock_slew eco_slew eco_balance
 
 # Repair hold and then setup on the extracted wires, with the clock tree held. The margins
 # cover the difference between the flow's extraction and sign-off's, about 3 ps at SS.

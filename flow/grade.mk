@@ -89,7 +89,7 @@ grade-gds grade: $(GRADE_DIR)/final.gds
 GRADE_PERIOD_NS := $(shell python3 -c 'import tomllib; print(tomllib.load(open("constraints/grades.toml", "rb"))["grade"]["$(GRADE)"]["core_clk_ps"] / 1000)')
 GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_DIR)/checks CHECK_DEF=$(GRADE_DIR)/final.def \
   CLOCK_ODB=$(GRADE_DIR)/final.odb CLOCK_SPEF=$(GRADE_DIR)/final.spef CLOCK_DIR=$(GRADE_DIR)/checks/clocks \
-  SLEW_ODB=$(GRADE_DIR)/final.odb SLEW_SPEF=$(GRADE_DIR)/final.spef SLEW_DIR=$(GRADE_DIR)/checks/clock_slew \
+  SLEW_ODB=$(GRADE_DIR)/final.odb SLEW_SPEF=$(GRADE_DIR)/final.rcx.spef SLEW_DIR=$(GRADE_DIR)/checks/clock_slew \
   POWER_LAYOUT=$(GRADE_DIR) POWER_DIR=$(GRADE_DIR)/checks/power SIM_BENCH="$(REV2_BENCH)" \
   SDC_FILE=$(GRADE_SDC) SIM_PERIOD=$(GRADE_PERIOD_NS)
 GRADE_EQUIV_VARS = FINAL_NETLIST=$(GRADE_DIR)/final.v FINAL_SYNTH_NETLIST=$(REV2_DIR)/synth.v \

@@ -106,7 +106,7 @@ rev2-check-floorplan: $(REV2_DIR)/place.def
 REV2_BENCH := $(addprefix $(REV2_SRC)/,$(shell cat tb/files.f))
 REV2_CHECK_VARS = CHECKS_DIR=$(REV2_DIR)/checks CHECK_DEF=$(REV2_DIR)/final.def \
   CLOCK_ODB=$(REV2_DIR)/final.odb CLOCK_SPEF=$(REV2_DIR)/final.spef CLOCK_DIR=$(REV2_DIR)/checks/clocks \
-  SLEW_ODB=$(REV2_DIR)/final.odb SLEW_SPEF=$(REV2_DIR)/final.spef SLEW_DIR=$(REV2_DIR)/checks/clock_slew \
+  SLEW_ODB=$(REV2_DIR)/final.odb SLEW_SPEF=$(REV2_DIR)/final.rcx.spef SLEW_DIR=$(REV2_DIR)/checks/clock_slew \
   POWER_LAYOUT=$(REV2_DIR) POWER_DIR=$(REV2_DIR)/checks/power SIM_BENCH="$(REV2_BENCH)"
 REV2_EQUIV_VARS = FINAL_NETLIST=$(REV2_DIR)/final.v FINAL_SYNTH_NETLIST=$(REV2_DIR)/synth.v \
   FINAL_SYNTH_STAGES=$(REV2_DIR)/synth_stages EQUIV_FINAL_DIR=$(REV2_DIR)/equiv_final \

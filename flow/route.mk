@@ -27,6 +27,15 @@ export CTS_TAP_FANOUT := 8
 export CTS_TAP_SPAN := 100
 export CTS_HAUL_REPEAT := 120
 export CLOCK_SLEW_LIMIT := 40
+# The ECO stage's clock slew repair on the sign-off command's parasitics: the aim, the
+# constraints' 60 ps less the tree's 5 ps design margin and 3 ps more, since the hold and
+# setup repairs after it route new wires beside the tree (one haul's far end rose by 4.3 ps
+# so); the share of the edge that makes a load's wire long enough for a repeater; the
+# rounds of mending; and the extractor's threads
+export CLOCK_SLEW_AIM := 52
+export CLOCK_SLEW_WIRE := 5
+export CLOCK_SLEW_ROUNDS := 3
+export CLOCK_SLEW_THREADS := 4
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 export ECO_PORT_HOLD_MARGIN := 3
@@ -79,7 +88,8 @@ $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb ;
 $(ROUTE_DIR)/final.odb: export RESULTS_DIR := $(ROUTE_DIR)
 $(ROUTE_DIR)/final.odb: export REPORTS_DIR := $(ROUTE_DIR)/reports
 $(ROUTE_DIR)/final.odb: export LOG_DIR := $(ROUTE_DIR)/logs
-$(ROUTE_DIR)/eco.inputs: flow/eco.tcl flow/electrical.sdc flow/clocks.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
+$(ROUTE_DIR)/eco.inputs: flow/eco.tcl flow/electrical.sdc flow/clocks.tcl flow/common.tcl scripts/extract_rcx.tcl \
+  $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.mk \
   $(wildcard $(HOOK_DIR)/route_eco.tcl)
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb.sum $(ROUTE_DIR)/eco.inputs
 	$(call run_stage,flow/eco.tcl,eco)

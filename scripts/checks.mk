@@ -111,11 +111,22 @@ $(addprefix case-,$(CLOCK_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
 	fi; \
 	echo "case $*: PASS, the check failed as expected"
 
+# Parasitics of a final layout from OpenROAD's extractor, the engine that the sign-off command
+# runs, with the platform's cut resistances (scripts/extract_rcx.tcl)
+%/final.rcx.spef: %/final.def scripts/extract_rcx.tcl
+	@mkdir -p $(@D)/logs
+	@echo "extract: $< to $@, log $(@D)/logs/extract_rcx.log"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/extract_rcx.tcl \
+	  > $(@D)/logs/extract_rcx.log 2>&1 || { tail -5 $(@D)/logs/extract_rcx.log; exit 1; }
+	@grep -E '^extract: (cut|PASS)' $(@D)/logs/extract_rcx.log
+	@test -s $@
+
 # Slew on every pin of the routed clock tree, one layout session per corner and mode,
-# against the limit that the mode's constraints set. Point SLEW_ODB and SLEW_SPEF at a
-# copy to measure it instead.
+# against the limit that the mode's constraints set, on the parasitics that the sign-off
+# command's extraction engine gives. Point SLEW_ODB and SLEW_SPEF at a copy to measure it
+# instead.
 SLEW_ODB      ?= $(BUILD)/flow/final.odb
-SLEW_SPEF     ?= $(BUILD)/flow/final.spef
+SLEW_SPEF     ?= $(BUILD)/flow/final.rcx.spef
 SLEW_DIR      ?= $(CHECKS_DIR)/clock_slew
 SLEW_CORNERS  := SS TT FF
 SLEW_MODES    := func shift
@@ -188,7 +199,21 @@ slew_case = set -o pipefail; mkdir -p $(SLEW_CASE_DIR)/$(1); failed=0; \
   fi; \
   echo "case $(1): PASS, the check failed as expected"
 
-check-clock-slew-cases: $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES))
+check-clock-slew-cases: $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) case-extract_no_cuts
+
+# The extraction for the slew check, given a copy of the platform's wire settings without
+# the cut resistances, must stop rather than extract vias without resistance
+.PHONY: case-extract_no_cuts
+case-extract_no_cuts: $(CHECK_DEF)
+	@work=$(CHECKS_DIR)/cases/extract_no_cuts; rm -rf $$work; mkdir -p $$work/platform; \
+	grep -v -- '-via ' $(PLATFORM_DIR)/setRC.tcl > $$work/platform/setRC.tcl; \
+	if cmp -s $$work/platform/setRC.tcl $(PLATFORM_DIR)/setRC.tcl; then echo "case extract_no_cuts: the edit changed nothing"; exit 1; fi; \
+	if PLATFORM_DIR=$$work/platform EXTRACT_DEF=$(CHECK_DEF) EXTRACT_SPEF=$$work/final.rcx.spef \
+	  openroad -threads 1 -no_splash -exit scripts/extract_rcx.tcl > $$work/extract.log 2>&1; then \
+	  echo "case extract_no_cuts: FAIL, the extraction ran without cut resistances"; exit 1; fi; \
+	if ! grep -q 'gives no resistance for V1' $$work/extract.log || [ -e $$work/final.rcx.spef ]; then \
+	  echo "case extract_no_cuts: FAIL, the extraction failed for another reason"; tail -5 $$work/extract.log; exit 1; fi; \
+	echo "case extract_no_cuts: PASS, the extraction failed as expected"
 
 .PHONY: $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES))
 
