@@ -249,8 +249,10 @@ lassign [$cfg_mux getLocation] gx gy
 haul_groups $cfg_net cfg $gx $gy
 detailed_placement
 
-# Route the trunk and the hauls at twice the width and spacing, before the
-# regions are balanced, since the wider wire is faster
+# Give the trunk and the hauls a rule of twice the width and spacing, before the regions
+# are balanced. The router draws their wires at each layer's default width all the same
+# (TAPER on every segment of the routed DEF), so the ECO stage's clock slew repair puts
+# repeaters on the long ones.
 create_ndr -name clock_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
 foreach net [concat [list core_clk [[[$trunk findITerm Y] getNet] getName] [get_name $root_net]] $haul_nets] {
   assign_ndr -ndr clock_wide -net $net
