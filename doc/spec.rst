@@ -837,9 +837,9 @@ no long branch, and drives a second one beside the clock pin
 (``clock_sram_delay``, ``BUFx8_ASAP7_75t_SL``). The second buffer adds about
 24 ps at SS and 14 ps at FF and brings the macro clock pins inside the
 registers' window, so the skew counted over every sink, SRAM clock pins
-included, meets 60 ps (37.9 ps at SS, run 040). Revision 1's layout keeps the
-single buffer, and its skew over every sink is 81.6 ps at SS. The macro's hold
-time of 50 ps needs hold buffers on the data inputs at FF, 4,538 on 1,708
+included, meets 60 ps (51.7 ps at SS, run 045). Revision 1's layout keeps the
+single buffer, and its skew over every sink is 89.4 ps at SS. The macro's hold
+time of 50 ps needs hold buffers on the data inputs at FF, 4,540 on 1,709
 inputs in revision 2 against 1,200 on 752 in revision 1. Clocking the macro as
 a register would need two or three on each input. Its 50 ps setup time leaves
 room on the write paths, which start at registers beside the column, and the
@@ -890,27 +890,50 @@ the register clock pins to 60 ps at the typical corner only. The tree is held
 to the same figure at the slow corner, where its edges are slowest, so that it
 meets the typical bar with room. On the layout of run 013 the register
 clock pins read at most 50.5 ps at TT and 64.1 ps at SS in the flow, about 1.27
-times as much, so a tree that meets 60 ps at SS reaches about 47 ps at TT. The
-final layout reads 31.4 ps at TT in sign-off (run 021). The kit's
+times as much, so a tree that meets 60 ps at SS reaches about 47 ps at TT.
+Release 1.1's layout read 31.4 ps at TT in sign-off (run 021). The kit's
 flops accept clock edges up to 320 ps, and at SS their clock-to-output delay
 grows by only about 6 ps between 40 ps and 80 ps of clock slew, so the limit
 comes from the sign-off bar and not from the cells. The constraints of both
 modes set it with ``set_max_transition -clock_path``, and the project's clock
 slew check (``make check-clock-slew``) reads it there and measures every pin of
-the tree on the extracted layout at SS, TT and FF.
+the tree at SS, TT and FF, on the parasitics that the sign-off command's
+extractor gives: the final DEF extracted in OpenROAD's extractor with the
+platform's cut resistances (``scripts/extract_rcx.tcl``). That extractor keeps
+each straight wire as one resistor, with the wire's capacitance, coupling
+included, at its two ends, where the layout tool's own extraction splits a
+wire into resistors of about 50 ohm. The far end of a long tree wire therefore
+sees a slower edge on sign-off's parasitics: the end of a 116 um haul with one
+BUFx16f read 63.3 ps at SS there and under 52 ps on the layout tool's
+(run 045).
+
+The ECO stage repairs the tree on the same parasitics once it has balanced
+the middle buffers. It extracts the layout so, and gives each tree net with a
+load above 52 ps at SS a ``BUFx16f_ASAP7_75t_SL`` halfway from its driver to
+those loads, where their edge is at least 5 ps slower than the driver's, or the
+next larger buffer where it is not. A regional gate's output, which has no
+larger cell of its footprint, and the nets of the clock ports are left. It
+repeats until no net is mended, at most three times. The aim is 8 ps under the
+limit, since the hold and setup repairs after it route new wires beside the
+tree, which raised one haul's far end by 4.3 ps in a trial (run 045).
+Revision 1's layout gets 7 repeaters and revision 2's 8, which make the
+branches behind them later, so the skew over every sink is 51.7 ps at SS in
+revision 2.
 
 The tree should keep 5 ps below the limit at every corner, so that a later ECO
 that reroutes a clock net around a new cell cannot break it. On the slowest tap
 net of release 1.0 the routed edge rose 26 ps over the 95 um from the tap to
 its farthest middle buffer, about 0.27 ps a micron, so 5 ps is what about
-20 um of detour adds there. The routed edges come out about 20 ps above the
-placement estimate that the tree sizing reads (run 015), so the sizing bar
-would be 35 ps. The slew check gives the pins above 55 ps beside its verdict
-on the limit. The tree of release 1.1 does not yet keep this margin: it reads
-59.7 ps at SS, 55.5 ps at TT and 54.6 ps at FF, with two pins above 55 ps at
-SS. A lower sizing bar, wide rules on the tap nets, repeaters on far loads and
-split taps each made the edges or the insertion delay worse (run 020).
-
+20 um of detour adds there. The slew check gives the pins above 55 ps beside
+its verdict on the limit. Revision 1's final layout keeps the margin on every
+tree net: its worst pins at SS are on the nets of the clock ports, 56.5 ps at
+the core clock multiplexer and 57.6 ps at the scan clock's input buffer in
+shift mode, and it reads 48.5 ps at TT and 48.0 ps at FF. Revision 2's and the
+grade's do not keep it at SS: the gate of ingress port 2 drives nine hauls, and
+its output and their inputs read 58.1 ps to 59.0 ps at SS (48.5 ps at TT and
+47.7 ps at FF over the whole tree), with 11 pins above 55 ps (run 045). The
+tree stage gives the trunk and the hauls a rule of twice the width and
+spacing, but the router draws their wires at each layer's default width.
 
 Power grid
 ==========
@@ -968,8 +991,8 @@ Revision 2 synthesizes to 108,512 cells with 27,098 registers, 2,906 cells
 more than revision 1, mostly the read buffer's fifth entry (135 registers in
 each ingress manager) and its wider multiplexers. At the same starting
 utilization its outline is 63,438 um2 against revision 1's 62,235 um2, and
-the layout has 138,142 cells after repair, 16,319 of them hold buffers
-(run 040). The table below counts
+the layout has 138,286 cells after repair, 16,455 of them hold buffers
+(run 045). The table below counts
 revision 1.
 
 Cells by unit
@@ -1177,7 +1200,13 @@ limit) and a 2.88 fF load. The clock figures are those of the clock report of
 run 040 at SS, on the tree of revision 2's layout, which the grade keeps. The
 trunk reaches the regional gates at 89.5 ps to 90.4 ps, the mean leaf of each
 region follows its gate by 220.7 ps to 240.0 ps, and the insertion delay is at
-most 339.0 ps on core_clk and 335.0 ps on cfg_clk. The SRAM view is
+most 339.0 ps on core_clk and 335.0 ps on cfg_clk. The clock slew repeaters of
+the final layout (run 045) come after the tree is balanced and raise the
+largest insertion delay to 352.7 ps on core_clk and 344.7 ps on cfg_clk, with
+the trunk and the gate to mean leaf as before (220.5 ps to 240.0 ps). On
+352.7 ps the OCV terms below grow by at most 1 ps (35 ps from the root, 18 ps
+at a port), which the budgets were not recomputed for; the grade's timing, which
+counts the real tree, keeps +5.8 ps of setup at SS in the flow (run 045). The SRAM view is
 characterized at the typical corner only, so the SRAM figures and the budgets
 built on them are estimates.
 
@@ -1363,14 +1392,14 @@ need hold delay at every corner:
    * - register to an SRAM input (estimate)
      - 50 ps macro hold on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``,
        and 10 ps hold uncertainty
-     - hold buffers ahead of the macro pins, 4,538 on 1,708 inputs, which
-       leave at least 12.6 ps of hold slack at FF (run 040). The macro clocks
-       range from 6.9 ps behind to 14.8 ps ahead of the mean leaf of their
-       region at FF (clock report of run 040).
+     - hold buffers ahead of the macro pins, 4,540 on 1,709 inputs, which
+       leave at least 12.8 ps of hold slack at FF (run 045). The macro clocks
+       range from 7.0 ps behind to 14.8 ps ahead of the mean leaf of their
+       region at FF (clock report of run 045).
    * - crossing between core_clk and cfg_clk
      - the capture register's hold time, 10 ps hold uncertainty and 21 ps of
        OCV at FF, 5% early and 5% late on the insertion delay of the two
-       trees (207.6 ps and 212.9 ps mean at FF, clock report of run 040),
+       trees (208.4 ps and 213.4 ps mean at FF, clock report of run 045),
        which share no path in the block
      - hold buffers where the launch register's clock-to-output and the
        logic fall short. The launch registers stay LVT.
@@ -1383,7 +1412,7 @@ is clocked ahead of its region's mean, so every macro input needs hold delay.
 Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``, takes about
 30 ps to 45 ps at SS out of the 628 ps from a register to an SRAM input, and
 the macro inputs keep at least 474 ps of setup slack at SS at 1.1 GHz
-(run 040). A crossing pair of LVT registers with no logic between them is a few
+(run 045). A crossing pair of LVT registers with no logic between them is a few
 picoseconds short at FF, so hold repair gives it the delay. An SLVT launch
 register would widen the gap, and the grade's ECO keeps every register as it
 is.

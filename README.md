@@ -13,9 +13,9 @@ with a 600 MHz configuration clock.
 ![Routed layout with its clock nets](doc/images/routed.png)
 
 The hand-off is revision 2 with its port repairs, at 1.1 GHz and in its
-1.2 GHz grade, whose layouts commit `0922fdc` and every later commit build
-(final DEFs 27e8e672 and 02dcb664). The figures below come from those layouts
-and from runs 039 to 043, unless they name another run. Revision 2 clears a
+1.2 GHz grade, whose layouts commit `57b3a2a` and every later commit build
+(final DEFs 79ee903d and a79c8663). The figures below come from those layouts
+and from runs 045 to 047, unless they name another run. Revision 2 clears a
 counter on a write and reads `ID` as 0x52560002. Its port repairs, a fifth
 entry in each read buffer, crossbar connections that step aside while their
 source cannot start (behind a pause on another egress, or behind a sender
@@ -23,65 +23,73 @@ stopped inside its flit), and a matcher that counts a request only while its
 egress is live, let each port move a flit every 16 cycles in the cases where
 release 1.3 did not (runs 034 and 039). Revision 2 is laid out from its own
 synthesis with revision 1's flow and three clock settings of its own, which
-bring the skew over every sink, SRAM clock pins included, to 37.9 ps at SS
-(run 040). The 1.2 GHz grade is a timing ECO of that layout: 2,290 cells
-changed in place, mostly LVT logic swapped for its SLVT twin, and 69 added,
-with no cell moved (`doc/images/grade.png`). The picture shows revision 2's
-routed layout with its clock nets.
+bring the skew over every sink, SRAM clock pins included, to 51.7 ps at SS.
+The ECO stage of both revisions repairs the clock tree's edges on the
+parasitics of the sign-off command's extractor, so that every tree pin meets
+the constraints' 60 ps clock-path limit as sign-off extracts it (run 045). The
+1.2 GHz grade is a timing ECO of that layout: 2,443 cells changed in place,
+mostly LVT logic swapped for its SLVT twin, and 80 added, with no cell moved
+(`doc/images/grade.png`). The picture shows revision 2's routed layout with
+its clock nets.
 
-Both configurations are signed off. Revision 2's whole sign-off with
-`--record` on its final layout gave SIGNOFF PASS with 28 checks (run 041),
-and the grade's SIGNOFF PASS with 29, its frozen table and ECO goals among
-them (run 042). The bench gained one test after those runs, which catches a
-mutant that both had let survive (run 039). The RTL and the layouts did not
-change, and the function checks of both configurations (lock, design, bench,
-coverage and mutants) passed again with it: bench 17 of 17 items, coverage 100%, and mutants 30 of 30 and 18 of 20 in control logic, in each. No release was made,
-and release 1.3 stays the last.
+Revision 1's whole sign-off with `--record` on its new layout gave SIGNOFF
+PASS with 28 checks (run 046). The whole sign-offs of revision 2 and the grade
+on their new layouts are not yet recorded: the last ones, SIGNOFF PASS with 28
+and 29 checks (runs 041 and 042), were on the layouts of run 040, before the
+clock slew repair, and the table gives their figures under those runs. No
+release was made, and release 1.3 stays the last.
 
 Release 1.3 (commit `b6ac552`, run 032) is revision 2 before its port repairs,
 made as a functional ECO of revision 1's routed layout. Its ECO rules and
 scripts stay in the tree outside the build and CI (`flow/revision2_eco.mk`
-and the files that it names) and run at that commit. Revision 1 is release
-1.1 (commit `e89f175`, run 021) and release 1.0 (commit `8cbd721`, run 018),
-`make` still rebuilds its layout byte for byte, and CI checks it.
+and the files that it names) and run at that commit. Revision 1 is the RTL
+of release 1.1 (commit `e89f175`, run 021) and release 1.0 (commit `8cbd721`,
+run 018), laid out by the same flow with the clock slew repair, which adds
+seven repeaters to its tree (run 045). Its layout therefore no longer equals
+release 1.1's byte for byte; CI builds and checks it.
 
 ## Targets and results
 
-| target | limit | revision 2 | 1.2 GHz grade | revision 1 (release 1.1, as kept) | run |
+| target | limit | revision 2 | 1.2 GHz grade | revision 1 | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +13.8 ps; flow +11.5 ps | sign-off +8.6 ps; flow +5.7 ps | sign-off +33.4 ps; flow +25.4 ps | 041, 042, 040, 032 |
-| cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +170.1 ps | flow +128.8 ps | flow +210.2 ps | 040, 021 |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +9.5 ps at FF (func and shift), +17.2 ps at TT, +30.3 ps at SS | +9.5 ps, +17.3 ps, +29.9 ps | +6.8 ps, +7.2 ps, +17.1 ps, +23.8 ps | 041, 042, 032 |
-| trunk, root to each regional gate | at most 150 ps | 89.6 to 90.4 ps at SS | 89.5 to 90.4 ps | 85.4 to 87.0 ps | 040, clock report |
-| regional gates against each other | within 20 ps | 0.8 ps at SS | the same | 1.6 ps | 040, clock report |
-| regional gate to mean leaf (plan) | at most 250 ps | 220.5 to 240.0 ps at SS, 173.4 to 187.9 ps at TT | 220.7 to 240.0 ps at SS | 224.5 to 238.8 ps | 040, clock report |
-| insertion delay, core_clk and cfg_clk | at most 380 ps | 339.0 and 335.0 ps at SS, 262.5 and 261.3 ps at TT | the same | 334.4 and 335.0 ps | 040, clock report |
-| skew over every sink, SRAM clock pins and crossing registers included | at most 60 ps | 37.9 ps (core_clk) and 28.8 ps (cfg_clk) at SS, 32.9 and 26.3 ps at TT, 30.7 and 24.8 ps at FF | the same | 81.6 ps (core_clk) at SS and 66.2 ps at TT, not met (listed) | 040, clock report |
-| clock-path slew, every tree pin, both modes | at most 60 ps (specification), and 5 ps below it by design | 59.7 ps at SS, 54.3 ps at TT, 53.6 ps at FF; the 5 ps margin is not kept at SS | the same | 59.7, 55.5 and 54.6 ps | 040, slew check |
-| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps | met, worst 256 ps | met | 041, 042 |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 19.7 ps of the mean (limit 45.5 ps) | 19.7 ps (limit 41.7 ps) | 21.0 ps | 041, 042 |
-| idle power over full-load power, standard cells | at most 15% | 2.13% (2.41 mW idle, 113.3 mW full load, TT) | 2.13% (2.63 mW, 123.7 mW) | 2.28% | 040, power check |
-| SLVT share of cells | at most 32% | 2.4% | 4.1% | 2.7% | 040, mix check |
-| outline aspect, starting utilization, die area | at most 1.3, 63%, 63,700 um2 (revision 1: 62,500 um2) | 1.04 at 63%, die 63,438 um2 | the same | 1.04, die 62,235 um2 | 040, 041 |
-| pin edges | west, east, south, north centre | held by the floorplan check | unchanged (frozen) | held by the floorplan check | 040 |
-| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 041, 042 |
-| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.57% on VDD, 1.62% on VSS | 1.71% and 1.77% | 1.48% and 1.47% | 041, 042 |
-| power on test=workload, TT | reported | 210.5 mW | 230.1 mW | 203.3 mW | 041, 042 |
-| sustained rate | 16 cycles a flit | 16.00 (test=workload); after a release of every egress, 16 from 8,000 cycles at the latest (Raisin-VOQ Interface, section Throughput and latency) | the same | 16.00 | 041, 039 |
-| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 041 |
-| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 108,512 synthesized, 138,142 placed | 108,512 and 138,211 | 105,590 and 128,050 | 040 |
-| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 69, 0, 0 and 2,290 | | 042 |
-| grade ECO nets rerouted | 1,000 | | 256 (164 routed by the ECO) | | 042 |
-| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 30 of 30 and 18 of 20 with the bench of run 039 (3 and 1 others proved equivalent); 17 of 20 in the whole sign-off | the same | 28 of 30 and 19 of 20 | 039, 041, 042, 032 |
-| RTL line and branch coverage | 90% | 100% | the same | 100% | 041 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | flow WNS +11.8 ps; sign-off +13.8 ps on the layout of run 040 | flow +5.8 ps; sign-off +8.6 ps on the layout of run 040 | sign-off +31.9 ps; flow +25.4 ps | 045, 046, 041, 042 |
+| cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +169.9 ps | flow +127.9 ps | flow +209.6 ps | 045 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | flow WNS +10.0 ps at FF; sign-off +9.5 ps at FF, +17.2 ps at TT, +30.3 ps at SS on the layout of run 040 | flow +10.0 ps; sign-off +9.5 ps, +17.3 ps, +29.9 ps on the layout of run 040 | sign-off +6.1 ps at FF (shift; func +6.8 ps), +17.1 ps at TT, +24.6 ps at SS | 045, 046, 041, 042 |
+| trunk, root to each regional gate | at most 150 ps | 89.5 to 90.4 ps at SS | the same | 85.4 to 87.0 ps | 045, clock report |
+| regional gates against each other | within 20 ps | 0.8 ps at SS | the same | 1.6 ps | 045, clock report |
+| regional gate to mean leaf (plan) | at most 250 ps | 220.5 to 240.0 ps at SS, 173.4 to 187.9 ps at TT | the same | 224.5 to 241.1 ps | 045, clock report |
+| insertion delay, core_clk and cfg_clk | at most 380 ps | 352.7 and 344.7 ps at SS, 275.5 and 267.9 ps at TT | the same | 342.7 and 335.0 ps | 045, clock report |
+| skew over every sink, SRAM clock pins and crossing registers included | at most 60 ps | 51.7 ps (core_clk) and 45.9 ps (cfg_clk) at SS, 45.9 and 40.6 ps at TT, 43.3 and 37.8 ps at FF | the same | 89.4 ps (core_clk) at SS, 72.3 ps at TT and 63.4 ps at FF, not met (listed) | 045, clock report |
+| clock-path slew, every tree pin, both modes, on the sign-off extractor's parasitics | at most 60 ps (constraints), and 5 ps below it by design | 59.0 ps at SS, on the hauls of the ingress 2 gate, 48.5 ps at TT, 47.7 ps at FF; the 5 ps margin is not kept at SS (11 pins above 55 ps) | the same | 56.5 ps at SS (57.6 ps in shift mode), both on nets of the clock ports, 51.5 ps on the tree's own nets; 48.5 ps at TT, 48.0 ps at FF | 045, slew check |
+| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps on the layout of run 040 | met, worst 256 ps on the layout of run 040 | met, worst 235 ps | 046, 041, 042 |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 19.7 ps of the mean (limit 45.5 ps) on the layout of run 040 | 19.7 ps (limit 41.7 ps) on the layout of run 040 | 27.8 ps | 046, 041, 042 |
+| idle power over full-load power, standard cells | at most 15% | 2.14% (2.43 mW idle, 113.4 mW full load, TT) | 2.14% (2.66 mW, 123.8 mW) | 2.28% | 045, power check |
+| SLVT share of cells | at most 32% | 2.4% | 4.2% | 2.7% | 045, mix check |
+| outline aspect, starting utilization, die area | at most 1.3, 63%, 63,700 um2 (revision 1: 62,500 um2) | 1.04 at 63%, die 63,438 um2 | the same | 1.04, die 62,235 um2 | 045, 046 |
+| pin edges | west, east, south, north centre | held by the floorplan check | unchanged (frozen) | held by the floorplan check | 045 |
+| signal layers | M1 to M7 | M1 to M7, 0 router rule violations; DRC and LVS clean on the layout of run 040 | the same | M1 to M7, 0 router rule violations, DRC and LVS clean | 045, 046, 041, 042 |
+| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.57% on VDD, 1.62% on VSS on the layout of run 040 | 1.71% and 1.77% on the layout of run 040 | 1.46% and 1.46% | 046, 041, 042 |
+| power on test=workload, TT | reported | 210.5 mW on the layout of run 040 | 230.1 mW on the layout of run 040 | 203.4 mW | 046, 041, 042 |
+| sustained rate | 16 cycles a flit | 16.00 (test=workload); after a release of every egress, 16 from 8,000 cycles at the latest (Raisin-VOQ Interface, section Throughput and latency) | the same | 16.00 | 041, 039, 046 |
+| uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 041, 046 |
+| size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 108,512 synthesized, 138,286 placed | 108,512 and 138,366 | 105,590 and 128,238 | 045 |
+| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 80, 0, 0 and 2,443 in the flow | | 045 |
+| grade ECO nets rerouted | 1,000 | | 186 routed by the ECO | | 045 |
+| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 30 of 30 and 18 of 20 with the bench of run 039 (3 and 1 others proved equivalent) | the same | 28 of 30 and 19 of 20 | 039, 046 |
+| RTL line and branch coverage | 90% | 100% | the same | 100% | 041, 046 |
 
 Clock figures are the project's clock report (`make check-clocks`,
 `make rev2-check-clocks` and `make grade-check-clocks`), nominal arrivals on
 the routed parasitics at the slow, fast and typical corners, and the skew of
 each region and clock counts every sink of its tree. The grade keeps revision
-2's tree. Revision 2 has 16,319 hold buffers (`make report-hold
-HOLD_DIR=build/rev2`), 8,277 at the input ports and 4,538 on SRAM inputs,
-against 9,765 in revision 1.
+2's tree. Revision 2 has 16,455 hold buffers (`make report-hold
+HOLD_DIR=build/rev2`), 8,285 at the input ports and 4,540 on SRAM inputs,
+against 9,946 in revision 1 (run 045). The clock-path slew figures are the
+project's clock slew check (`make check-clock-slew` and its revision 2 and
+grade twins), every pin of the tree at SS, TT and FF in both modes, on
+parasitics that OpenROAD's extractor, the one the sign-off command runs, gives
+for the final DEF with the platform's cut resistances
+(`scripts/extract_rcx.tcl`).
 
 ## What is closed and what is open
 
@@ -109,9 +117,18 @@ Closed in this version:
 - Revision 2 laid out from its own synthesis with revision 1's flow scripts
   and three settings of its own (Raisin-VOQ Specification, section Revision 2
   layout), meeting 60 ps of skew over every sink with the SRAM clock pins and
-  its die goal of 63,700 um2 (run 040). Setup and hold are met in both modes
-  at every corner in the flow's timing and in sign-off, with no router rule
-  violation.
+  its die goal of 63,700 um2 (run 045). Setup and hold are met in both modes
+  at every corner in the flow's timing, with no router rule violation.
+- The clock-path slew limit of the constraints, 60 ps on every pin of the
+  tree, on the parasitics that sign-off extracts, in all three layouts, both
+  modes and every corner (run 045). The items `raisin_voq:electrical:slew/func/SS`,
+  `slew/func/TT`, `slew/shift/SS` and `slew/shift/TT` (revision 1 at 63.28 ps
+  and 60.25 ps on `clock_delay_egr323357/A` before this repair) are met:
+  revision 1 reads at most 56.5 ps at SS and 48.5 ps at TT in func mode, and
+  57.6 ps and 48.5 ps in shift mode. The sign-off command of this machine
+  (1.6d) does not judge the constraints' clock-path limit (its electrical
+  check holds every pin to Liberty's 320 ps), so the project's clock slew
+  check stands in for it; it failed on the layouts before the repair.
 - The 1.2 GHz grade as a timing ECO of revision 2's layout, within its ECO
   goals (Raisin-VOQ Specification, section Speed grade 1.2 GHz).
 - The project's own checks on the three final layouts: scan shift through all
@@ -123,41 +140,53 @@ Closed in this version:
   fail on the bad inputs in `tests/cases`, the clock report on a late SRAM
   clock pin among them.
 - The landing checks (`make ci`) build both revisions and the grade and run
-  every step. A clean clone of commit `9e779b6`, with an empty home folder,
-  passed all 66 steps beside the two sign-offs (run 043). Revision 1's final
-  DEF rebuilt there byte for byte (a4a13fe1), and revision 2's and the
-  grade's equal the main checkout's. CI alone on a clean clone of commit
-  `3419dbe` passed all 66 steps in 2,658 s (run 044).
+  every step. A clean clone of commit `2baa35d`, with an empty home folder,
+  passed all 67 steps in 3,787 s beside the sign-offs, and its final DEFs
+  equal the main checkout's (run 047). CI alone was last timed at 2,658 s on
+  commit `3419dbe` (run 044), before the ECO stage extracted in OpenROAD.
 - The hand-off views of revision 2 and the grade (`make views`): GDS, LEF,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and both
-  modes' SDC, each read back and compared with the RTL ports (run 040).
-- The sign-off of both configurations in both modes at every corner, die
-  goal included: timing, electrical, clocks, IR drop, power, DRC, LVS,
-  equivalence, gate-level simulation, coverage and mutants, and for the grade
-  its frozen table and ECO goals (runs 041 and 042). The records in
-  `runs/signoff.csv` for revision 2 and the grade come from those runs.
+  modes' SDC, each read back and compared with the RTL ports (run 045).
+- Revision 1's sign-off in both modes at every corner: timing, electrical,
+  clocks, IR drop, power, DRC, LVS, equivalence, gate-level simulation,
+  coverage and mutants (run 046). Its record in `runs/signoff.csv` comes from
+  that run.
 
 Open, listed in `tb/pending`:
 
-- Revision 1's layout, kept as released, misses the skew over every sink
-  (81.6 ps at SS), because its SRAMs are clocked one buffer ahead of their
-  registers.
+- Revision 1's layout misses the skew over every sink (89.4 ps at SS),
+  because its SRAMs are clocked one buffer ahead of their registers. The clock
+  slew repeaters raised it from 81.6 ps.
 - Release 1.3's revision 2 bench fails test=matcher on the repaired RTL, for
   the reason that `tb/pending` gives. The repaired bench runs the same section
   with its rounds apart.
 
 Open, and not measured by a check:
 
-- The clock slew keeps no 5 ps design margin at SS (59.7 ps, 14 pins above
-  55 ps), as in revision 1.
-- Revision 2's layout has 16,319 hold buffers, 8,277 of them at the input
-  ports and 4,538 on SRAM inputs, against 12,963 in the layout before the
-  last repair (run 040). Its mean leaf is 10.8 ps later at SS, and the cause
-  was not isolated. About half of what each port register needs is the 5%
-  derates on two whole clock paths, since an input delay gets no common-path
-  credit (`runs/020-input-hold-and-tree-slew.rst`). The same spread leaves
-  revision 2 +11.5 ps of setup at SS in the flow, on `egr_pause[0]` behind
-  five hold buffers.
+- The whole sign-offs of revision 2 and the grade on the layouts of run 045;
+  those of runs 041 and 042 judged the layouts before the clock slew repair.
+- Revision 2's and the grade's clock slew keeps no 5 ps design margin at SS:
+  the gate of ingress port 2 (ICGx5, the largest gate of its footprint)
+  drives nine hauls, and its output and their inputs read 58.1 ps to 59.0 ps,
+  1.0 ps under the limit; 11 pins are above 55 ps (run 045). The repair
+  leaves a gate's output and the nets of the clock ports.
+- The tree stage gives the trunk and the hauls a rule of twice the width and
+  spacing, but the router draws every segment of them at the layer's default
+  width (run 045).
+- The clock slew repeaters come after the middle buffers are balanced, so
+  they make the branches behind them later: revision 2's skew over every sink
+  rose from 37.9 ps to 51.7 ps at SS and its insertion delay from 339.0 ps to
+  352.7 ps (run 045). The grade's budgets in the specification were derived on
+  the tree before them (section Speed grade 1.2 GHz).
+- Revision 2's layout has 16,455 hold buffers, 8,285 of them at the input
+  ports and 4,540 on SRAM inputs, against 12,963 in the layout of run 035.
+  Its mean leaf is 12.0 ps later at SS than run 035's, and the cause of the
+  first 10.8 ps (run 040) was not isolated. About half of what each port
+  register needs is the 5% derates on two whole clock paths, since an input
+  delay gets no common-path credit
+  (`runs/020-input-hold-and-tree-slew.rst`). The same spread leaves revision
+  2 +11.8 ps of setup at SS in the flow, on `egr_pause[0]` behind hold
+  buffers.
 - Two control mutants survive within the bars: `start_accept` held at 0,
   as before, and `cur_xi_valid` inverted in the crossbar. The second turns
   off the parking at once behind a held egress for odd-numbered ingress
@@ -225,8 +254,9 @@ a fresh clone with eight threads, `make signoff` took 4 h 41 min in release
 own checks of all three, and 73, 86 and 82 minutes for the sign-offs of
 revision 1, revision 2 and the grade, with 16.3 GB in the largest process.
 On the layouts of run 040, revision 2's whole sign-off took 97 minutes with
-13.3 GB, and the grade's 104 minutes with 20.0 GB, each partly beside other
-work (runs 041 and 042).
+13.3 GB, and the grade's 104 minutes with 20.0 GB (runs 041 and 042), and on
+that of run 045 revision 1's took 73 minutes with 15.6 GB (run 046), each
+partly beside other work.
 
 ## Documents
 
