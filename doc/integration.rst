@@ -13,8 +13,9 @@ layouts commit ``57b3a2a`` and every later commit build (run 045). The ECO
 stage of that layout repairs the clock tree's edges on the parasitics that the
 sign-off command extracts. The figures below come from revision 2's final
 layout of run 045 and from the views that ``make views`` wrote from it, unless
-they name the grade or a sign-off. The sign-off figures (runs 041 and 042) come
-from the layouts of run 040, before that repair.
+they name the grade or a sign-off. Revision 2 passed sign-off on this layout
+(run 048). The grade's sign-off figures (run 042) come from its layout of
+run 040, before that repair.
 
 A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
 hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
@@ -324,13 +325,13 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
        254.34 um
 
-Connect your grid to every strap. Revision 2's sign-off (run 041) feeds each
-supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.57%
-on VDD and 1.62% on VSS (11.0 mV and 11.4 mV of 0.7 V), so the block uses
+Connect your grid to every strap. Revision 2's sign-off (run 048) feeds each
+supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.56%
+on VDD and 1.62% on VSS (10.9 mV and 11.3 mV of 0.7 V), so the block uses
 about half of the specification's 3% per rail. Drops in a hierarchy add, so
 the drop of your grid down to the straps must fit in what the chip's own limit
-leaves. For a chip limit of 3% that is 1.43% on VDD and 1.38% on VSS. The same
-run gives 210.5 mW on the workload test at TT. Each SRAM macro is counted at
+leaves. For a chip limit of 3% that is 1.44% on VDD and 1.38% on VSS. The same
+run gives 210.6 mW on the workload test at TT. Each SRAM macro is counted at
 4 mW, so both figures are estimates. The standard cells draw 2.43 mW idle and
 113.4 mW at full load at TT, a ratio of 2.14% (``make rev2-check-power``,
 run 045).
