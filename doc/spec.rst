@@ -915,7 +915,7 @@ next larger buffer where it is not. A regional gate's output, which has no
 larger cell of its footprint, and the nets of the clock ports are left. It
 repeats until no net is mended, at most three times. The aim is 8 ps under the
 limit, since the hold and setup repairs after it route new wires beside the
-tree, which raised one haul's far end by 4.3 ps in a trial (run 045).
+tree, which raised one haul's far end by 4.3 ps or more in a trial (run 045).
 Revision 1's layout gets 7 repeaters and revision 2's 8, which make the
 branches behind them later, so the skew over every sink is 51.7 ps at SS in
 revision 2.

@@ -30,8 +30,8 @@ export CLOCK_SLEW_LIMIT := 40
 # The ECO stage's clock slew repair on the sign-off command's parasitics: the aim, the
 # constraints' 60 ps less the tree's 5 ps design margin and 3 ps more, since the hold and
 # setup repairs after it route new wires beside the tree (one haul's far end rose by 4.3 ps
-# so); the share of the edge that makes a load's wire long enough for a repeater; the
-# rounds of mending; and the extractor's threads
+# or more so); the share of the edge that makes a load's wire long enough for a repeater;
+# the rounds of mending; and the extractor's threads
 export CLOCK_SLEW_AIM := 52
 export CLOCK_SLEW_WIRE := 5
 export CLOCK_SLEW_ROUNDS := 3
