@@ -13,9 +13,8 @@ layouts commit ``57b3a2a`` and every later commit build (run 045). The ECO
 stage of that layout repairs the clock tree's edges on the parasitics that the
 sign-off command extracts. The figures below come from revision 2's final
 layout of run 045 and from the views that ``make views`` wrote from it, unless
-they name the grade or a sign-off. Revision 2 passed sign-off on this layout
-(run 048). The grade's sign-off figures (run 042) come from its layout of
-run 040, before that repair.
+they name the grade or a sign-off. Both passed sign-off on these layouts,
+revision 2 in run 048 and the grade in run 049.
 
 A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
 hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
@@ -128,10 +127,10 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 042), fed at
-the M9 straps as in section Power, gives 230.1 mW on the workload test
+The grade draws more power at the higher clock. Its sign-off (run 049), fed at
+the M9 straps as in section Power, gives 230.2 mW on the workload test
 at TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of
-1.71% on VDD and 1.77% on VSS. Both figures are estimates, because the SRAM has a typical view
+1.70% on VDD and 1.77% on VSS. Both figures are estimates, because the SRAM has a typical view
 only. The standard cells draw 2.66 mW idle and 123.8 mW at full load at TT, a
 ratio of 2.14% (``make grade-check-power``, run 045). In the flow's timing the
 grade keeps +5.8 ps of setup at SS, on a path inside the block, and +10.0 ps of

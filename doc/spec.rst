@@ -1206,7 +1206,8 @@ largest insertion delay to 352.7 ps on core_clk and 344.7 ps on cfg_clk, with
 the trunk and the gate to mean leaf as before (220.5 ps to 240.0 ps). On
 352.7 ps the OCV terms below grow by at most 1 ps (35 ps from the root, 18 ps
 at a port), which the budgets were not recomputed for; the grade's timing, which
-counts the real tree, keeps +5.8 ps of setup at SS in the flow (run 045). The SRAM view is
+counts the real tree, keeps +5.8 ps of setup at SS in the flow (run 045) and
++7.6 ps in sign-off (run 049). The SRAM view is
 characterized at the typical corner only, so the SRAM figures and the budgets
 built on them are estimates.
 

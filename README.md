@@ -15,7 +15,7 @@ with a 600 MHz configuration clock.
 The hand-off is revision 2 with its port repairs, at 1.1 GHz and in its
 1.2 GHz grade, whose layouts commit `57b3a2a` and every later commit build
 (final DEFs 79ee903d and a79c8663). The figures below come from those layouts
-and from runs 045 to 048, unless they name another run. Revision 2 clears a
+and from runs 045 to 049, unless they name another run. Revision 2 clears a
 counter on a write and reads `ID` as 0x52560002. Its port repairs, a fifth
 entry in each read buffer, crossbar connections that step aside while their
 source cannot start (behind a pause on another egress, or behind a sender
@@ -32,13 +32,11 @@ mostly LVT logic swapped for its SLVT twin, and 80 added, with no cell moved
 (`doc/images/grade.png`). The picture shows revision 2's routed layout with
 its clock nets.
 
-Revision 2 is signed off: its whole sign-off with `--record` on its final
-layout gave SIGNOFF PASS with 28 checks (run 048), and revision 1's SIGNOFF
-PASS with 28 (run 046). The grade's whole sign-off on its new layout is not
-yet recorded: the last one, SIGNOFF PASS with 29 checks (run 042), was on
-the layout of run 040, before the clock slew repair, and the table gives its
-figures under that run. No release was made, and release 1.3 stays the
-last.
+All three configurations are signed off on their final layouts. The whole
+sign-offs with `--record` gave SIGNOFF PASS with 28 checks for revision 2
+(run 048), 29 for the grade, its frozen table and ECO goals among them
+(run 049), and 28 for revision 1 (run 046). No release was made, and release
+1.3 stays the last.
 
 Release 1.3 (commit `b6ac552`, run 032) is revision 2 before its port repairs,
 made as a functional ECO of revision 1's routed layout. Its ECO rules and
@@ -53,31 +51,31 @@ release 1.1's byte for byte; CI builds and checks it.
 
 | target | limit | revision 2 | 1.2 GHz grade | revision 1 | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +12.3 ps; flow +11.8 ps | flow +5.8 ps; sign-off +8.6 ps on the layout of run 040 | sign-off +31.9 ps; flow +25.4 ps | 048, 045, 046, 042 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +12.3 ps; flow +11.8 ps | sign-off +7.6 ps; flow +5.8 ps | sign-off +31.9 ps; flow +25.4 ps | 048, 049, 046, 045 |
 | cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +169.9 ps | flow +127.9 ps | flow +209.6 ps | 045 |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +9.5 ps at FF (func and shift), +17.2 ps at TT, +30.3 ps at SS; flow +10.0 ps at FF | flow +10.0 ps; sign-off +9.5 ps, +17.3 ps, +29.9 ps on the layout of run 040 | sign-off +6.1 ps at FF (shift; func +6.8 ps), +17.1 ps at TT, +24.6 ps at SS | 048, 045, 046, 042 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +9.5 ps at FF (func and shift), +17.2 ps at TT, +30.3 ps at SS; flow +10.0 ps at FF | sign-off +9.5 ps, +17.3 ps, +30.4 ps; flow +10.0 ps | sign-off +6.1 ps at FF (shift; func +6.8 ps), +17.1 ps at TT, +24.6 ps at SS | 048, 049, 046, 045 |
 | trunk, root to each regional gate | at most 150 ps | 89.5 to 90.4 ps at SS | the same | 85.4 to 87.0 ps | 045, clock report |
 | regional gates against each other | within 20 ps | 0.8 ps at SS | the same | 1.6 ps | 045, clock report |
 | regional gate to mean leaf (plan) | at most 250 ps | 220.5 to 240.0 ps at SS, 173.4 to 187.9 ps at TT | the same | 224.5 to 241.1 ps | 045, clock report |
 | insertion delay, core_clk and cfg_clk | at most 380 ps | 352.7 and 344.7 ps at SS, 275.5 and 267.9 ps at TT | the same | 342.7 and 335.0 ps | 045, clock report |
 | skew over every sink, SRAM clock pins and crossing registers included | at most 60 ps | 51.7 ps (core_clk) and 45.9 ps (cfg_clk) at SS, 45.9 and 40.6 ps at TT, 43.3 and 37.8 ps at FF | the same | 89.4 ps (core_clk) at SS, 72.3 ps at TT and 63.4 ps at FF, not met (listed) | 045, clock report |
 | clock-path slew, every tree pin, both modes, on the sign-off extractor's parasitics | at most 60 ps (constraints), and 5 ps below it by design | 59.0 ps at SS, on the hauls of the ingress 2 gate, 48.5 ps at TT, 47.7 ps at FF; the 5 ps margin is not kept at SS (11 pins above 55 ps) | the same | 56.5 ps at SS (57.6 ps in shift mode), both on nets of the clock ports, 51.5 ps on the tree's own nets; 48.5 ps at TT, 48.0 ps at FF | 045, slew check |
-| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps | met, worst 256 ps on the layout of run 040 | met, worst 235 ps | 048, 046, 042 |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 22.1 ps of the mean (limit 45.5 ps) | 19.7 ps (limit 41.7 ps) on the layout of run 040 | 27.8 ps | 048, 046, 042 |
+| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps | met, worst 256 ps | met, worst 235 ps | 048, 049, 046 |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 22.1 ps of the mean (limit 45.5 ps) | 22.1 ps (limit 41.7 ps) | 27.8 ps | 048, 049, 046 |
 | idle power over full-load power, standard cells | at most 15% | 2.14% (2.43 mW idle, 113.4 mW full load, TT) | 2.14% (2.66 mW, 123.8 mW) | 2.28% | 045, power check |
 | SLVT share of cells | at most 32% | 2.4% | 4.2% | 2.7% | 045, mix check |
 | outline aspect, starting utilization, die area | at most 1.3, 63%, 63,700 um2 (revision 1: 62,500 um2) | 1.04 at 63%, die 63,438 um2 | the same | 1.04, die 62,235 um2 | 045, 046, 048 |
 | pin edges | west, east, south, north centre | held by the floorplan check | unchanged (frozen) | held by the floorplan check | 045 |
-| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | M1 to M7, 0 router rule violations; DRC and LVS clean on the layout of run 040 | the same as revision 2 | 045, 046, 048, 042 |
-| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.56% on VDD, 1.62% on VSS | 1.71% and 1.77% on the layout of run 040 | 1.46% and 1.46% | 048, 046, 042 |
-| power on test=workload, TT | reported | 210.6 mW | 230.1 mW on the layout of run 040 | 203.4 mW | 048, 046, 042 |
-| sustained rate | 16 cycles a flit | 16.00 (test=workload); after a release of every egress, 16 from 8,000 cycles at the latest (Raisin-VOQ Interface, section Throughput and latency) | the same | 16.00 | 048, 039, 046 |
+| signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 045, 048, 049, 046 |
+| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.56% on VDD, 1.62% on VSS | 1.70% and 1.77% | 1.46% and 1.46% | 048, 049, 046 |
+| power on test=workload, TT | reported | 210.6 mW | 230.2 mW | 203.4 mW | 048, 049, 046 |
+| sustained rate | 16 cycles a flit | 16.00 (test=workload); after a release of every egress, 16 from 8,000 cycles at the latest (Raisin-VOQ Interface, section Throughput and latency) | the same | 16.00 | 048, 049, 039, 046 |
 | uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 048, 046 |
 | size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 108,512 synthesized, 138,286 placed | 108,512 and 138,366 | 105,590 and 128,238 | 045 |
-| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 80, 0, 0 and 2,443 in the flow | | 045 |
-| grade ECO nets rerouted | 1,000 | | 186 routed by the ECO | | 045 |
-| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 30 of 30 and 18 of 20 (3 and 1 others proved equivalent) | the same with the bench of run 039; 17 of 20 in the whole sign-off of run 042 | 28 of 30 and 19 of 20 | 048, 039, 042, 046 |
-| RTL line and branch coverage | 90% | 100% | the same | 100% | 048, 046 |
+| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 80, 0, 0 and 2,443 | | 049, 045 |
+| grade ECO nets rerouted | 1,000 | | 261 (186 routed by the ECO) | | 049, 045 |
+| mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 30 of 30 and 18 of 20 (3 and 1 others proved equivalent) | the same | 28 of 30 and 19 of 20 | 048, 049, 046 |
+| RTL line and branch coverage | 90% | 100% | the same | 100% | 048, 049, 046 |
 
 Clock figures are the project's clock report (`make check-clocks`,
 `make rev2-check-clocks` and `make grade-check-clocks`), nominal arrivals on
@@ -149,10 +147,11 @@ Closed in this version:
 - The hand-off views of revision 2 and the grade (`make views`): GDS, LEF,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and both
   modes' SDC, each read back and compared with the RTL ports (run 045).
-- The sign-off of revision 2 and revision 1 in both modes at every corner,
-  die goal included: timing, electrical, clocks, IR drop, power, DRC, LVS,
-  equivalence, gate-level simulation, coverage and mutants (runs 048 and
-  046). Their records in `runs/signoff.csv` come from those runs.
+- The sign-off of the three configurations in both modes at every corner,
+  die goals included: timing, electrical, clocks, IR drop, power, DRC, LVS,
+  equivalence, gate-level simulation, coverage and mutants, and for the grade
+  its frozen table and ECO goals (runs 048, 049 and 046). Their records in
+  `runs/signoff.csv` come from those runs.
 
 Open, listed in `tb/pending`:
 
@@ -165,8 +164,6 @@ Open, listed in `tb/pending`:
 
 Open, and not measured by a check:
 
-- The grade's whole sign-off on the layout of run 045; that of run 042
-  judged the layout before the clock slew repair.
 - Revision 2's and the grade's clock slew keeps no 5 ps design margin at SS:
   the gate of ingress port 2 (ICGx5, the largest gate of its footprint)
   drives nine hauls, and its output and their inputs read 58.1 ps to 59.0 ps,
@@ -258,7 +255,8 @@ revision 1, revision 2 and the grade, with 16.3 GB in the largest process.
 On the layouts of run 040, revision 2's whole sign-off took 97 minutes with
 13.3 GB, and the grade's 104 minutes with 20.0 GB (runs 041 and 042), and on
 those of run 045 revision 1's took 73 minutes with 15.6 GB and revision 2's
-94 minutes with 12.8 GB (runs 046 and 048), each partly beside other work.
+94 minutes with 12.8 GB, partly beside other work, and the grade's 69 minutes
+with 19.6 GB at 6 jobs, alone (runs 046, 048 and 049).
 
 ## Documents
 
