@@ -57,13 +57,18 @@ help:
 CI_DIR      := $(BUILD)/ci
 CI_THREADS  ?= $(shell nproc)
 CI_FLOW     := place route rev1-final
+CI_EXTRACT  := extract rev2-extract grade-extract
 CI_PLACED   := check-early check-floorplan
 CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
   equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) case-extract_no_cuts check-xprop check-mix check-route check-route-cases \
   own-check-cases
 CI_STEPS     = rev2-src $(CI_REV2_FLOW) $(CI_GRADE_FLOW) $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) \
-  $(CI_REV2_PLACED) $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases check-grades
+  $(CI_REV2_PLACED) $(CI_EXTRACT) $(CI_GRADE_ROUTED) $(CI_REV2_ROUTED) $(CI_ROUTED) rev2-formal rev2-formal-cases \
+  check-grades
+# Steps that read the parasitics of the sign-off extractor, which a step of its own writes
+# once for each layout
+CI_SLEW      = check-clock-slew $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES))
 
 # Revision 2: its layout through the timing repair stage, its function checks on the patched
 # copy, the early and floorplan checks on its placement, the proof and the own checks on the
@@ -94,11 +99,14 @@ ci_after = $(strip \
   $(if $(filter place rev2-place rev2-check-function rev2-formal rev2-formal-cases,$(1)),rev2-src, \
   $(if $(filter route $(CI_PLACED),$(1)),place, \
   $(if $(filter rev1-final,$(1)),route, \
-  $(if $(filter $(CI_ROUTED),$(1)),rev1-final, \
+  $(if $(filter $(CI_SLEW),$(1)),extract, \
+  $(if $(filter rev2-check-clock-slew,$(1)),rev2-extract, \
+  $(if $(filter grade-check-clock-slew,$(1)),grade-extract, \
+  $(if $(filter $(CI_ROUTED) extract,$(1)),rev1-final, \
   $(if $(filter rev2-route $(CI_REV2_PLACED),$(1)),rev2-place, \
   $(if $(filter rev2-final,$(1)),rev2-route, \
-  $(if $(filter $(CI_REV2_ROUTED) $(CI_GRADE_FLOW),$(1)),rev2-final, \
-  $(if $(filter $(CI_GRADE_ROUTED),$(1)),grade-finish)))))))))
+  $(if $(filter $(CI_REV2_ROUTED) $(CI_GRADE_FLOW) rev2-extract,$(1)),rev2-final, \
+  $(if $(filter $(CI_GRADE_ROUTED) grade-extract,$(1)),grade-finish))))))))))))
 
 # Run every landing check, and count them
 ci:
@@ -223,6 +231,11 @@ check-grades:
 # Revision 1's repaired layout, a step of the landing checks
 .PHONY: rev1-final
 rev1-final: $(BUILD)/flow/final.odb
+
+# The sign-off extractor's parasitics of revision 1's final layout, a step of the landing
+# checks that the slew check and its bad cases wait for
+.PHONY: extract
+extract: $(SLEW_SPEF)
 
 # Check the constraints and taps on the placed design
 check-early: $(BUILD)/flow/place.def

@@ -122,6 +122,11 @@ grade-equiv-final: $(GRADE_DIR)/final.v $(REV2_DIR)/synth.v
 $(addprefix grade-check-,scan xprop mix clocks clock-slew power): grade-check-%: $(GRADE_DIR)/final.odb $(GRADE_DIR)/final.spef
 	$(MAKE) --no-print-directory check-$* $(GRADE_CHECK_VARS) $(GRADE_BUILT)
 
+# The sign-off extractor's parasitics of the grade's layout, which the slew check reads
+.PHONY: grade-extract
+grade-extract: $(GRADE_DIR)/final.odb
+	$(MAKE) --no-print-directory $(GRADE_DIR)/final.rcx.spef $(GRADE_BUILT)
+
 # Hold the grade's placement to the floorplan and scan targets
 grade-check-floorplan: $(GRADE_DIR)/final.def
 	python3 scripts/check_floorplan.py $(GRADE_DIR)/final.def

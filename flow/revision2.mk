@@ -131,6 +131,11 @@ rev2-equiv-final: $(REV2_DIR)/final.v $(REV2_DIR)/synth.v
 $(addprefix rev2-check-,scan xprop mix clocks clock-slew power): rev2-check-%: $(REV2_DIR)/final.odb $(REV2_DIR)/final.spef
 	$(MAKE) --no-print-directory check-$* $(REV2_CHECK_VARS) $(REV2_BUILT)
 
+# The sign-off extractor's parasitics of the final layout, which the slew check reads
+.PHONY: rev2-extract
+rev2-extract: $(REV2_DIR)/final.odb
+	$(MAKE) --no-print-directory $(REV2_DIR)/final.rcx.spef $(REV2_BUILT)
+
 # See the clock report fail on revision 2's layout as each bad case edits it. Revision 1's
 # layout clocks its SRAMs outside the skew window, so the cases run here.
 .PHONY: rev2-check-clock-cases $(addprefix rev2-case-,$(CLOCK_CASES))

@@ -112,14 +112,18 @@ $(addprefix case-,$(CLOCK_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
 	echo "case $*: PASS, the check failed as expected"
 
 # Parasitics of a final layout from OpenROAD's extractor, the engine that the sign-off command
-# runs, with the platform's cut resistances (scripts/extract_rcx.tcl)
+# runs, with the platform's cut resistances (scripts/extract_rcx.tcl). The file and its log
+# are written under names of this shell's own and then renamed, so that two makes that
+# extract one layout at once neither undo each other's files nor give a reader a part of one.
 %/final.rcx.spef: %/final.def scripts/extract_rcx.tcl
 	@mkdir -p $(@D)/logs
 	@echo "extract: $< to $@, log $(@D)/logs/extract_rcx.log"
-	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/extract_rcx.tcl \
-	  > $(@D)/logs/extract_rcx.log 2>&1 || { tail -5 $(@D)/logs/extract_rcx.log; exit 1; }
-	@grep -E '^extract: (cut|PASS)' $(@D)/logs/extract_rcx.log
-	@test -s $@
+	@part=$@.part$$$$; log=$(@D)/logs/extract_rcx.log.part$$$$; status=0; \
+	EXTRACT_DEF=$< EXTRACT_SPEF=$$part openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/extract_rcx.tcl \
+	  > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -E '^extract: (cut|PASS)' $$log || [ ! -s $$part ]; then \
+	  tail -5 $$log; mv $$log $(@D)/logs/extract_rcx.log; rm -f $$part; exit 1; fi; \
+	mv $$log $(@D)/logs/extract_rcx.log; mv $$part $@
 
 # Slew on every pin of the routed clock tree, one layout session per corner and mode,
 # against the limit that the mode's constraints set, on the parasitics that the sign-off
