@@ -140,10 +140,10 @@ Closed in this version:
   fail on the bad inputs in `tests/cases`, the clock report on a late SRAM
   clock pin among them.
 - The landing checks (`make ci`) build both revisions and the grade and run
-  every step. A clean clone of commit `2baa35d`, with an empty home folder,
-  passed all 67 steps in 3,787 s beside the sign-offs, and its final DEFs
-  equal the main checkout's (run 047). CI alone was last timed at 2,658 s on
-  commit `3419dbe` (run 044), before the ECO stage extracted in OpenROAD.
+  every step, each layout's extraction for the slew checks once. `.ci/run` on
+  a clean clone of commit `1e517c0`, with an empty home folder and the whole
+  machine, passed all 70 steps in 2,529 s, and its final DEFs equal the main
+  checkout's (run 050).
 - The hand-off views of revision 2 and the grade (`make views`): GDS, LEF,
   Liberty at SS, TT and FF, netlists with and without supplies, SPEF and both
   modes' SDC, each read back and compared with the RTL ports (run 045).
