@@ -123,7 +123,7 @@ proc clock_tree_drivers {} {
 # The new repeaters and the upsized buffers are legalized with every other cell locked, and
 # the nets routed again.
 # The rounds end when no net can be mended, or after CLOCK_SLEW_ROUNDS of mending, and the
-# last reading is logged.
+# last reading is logged. Returns the stage whose parasitics are read at the end.
 proc repair_clock_slew {stage spef_stage} {
   set block [ord::get_db_block]
   set aim $::env(CLOCK_SLEW_AIM)
@@ -178,7 +178,7 @@ proc repair_clock_slew {stage spef_stage} {
     read_spef $spef
     read_modes
     if {(![dict size $repeats] && ![dict size $upsizes]) || $round > $::env(CLOCK_SLEW_ROUNDS)} {
-      return
+      return $spef_stage
     }
 
     set masters [lock_placement]
@@ -212,6 +212,80 @@ proc repair_clock_slew {stage spef_stage} {
   }
 }
 
+# Latest rising clock arrival, late, at the slow corner of the registers under each middle
+# buffer, with the tree's latest over them under the key "tree"
+proc middle_latest {} {
+  set latest {tree 0.0}
+  dict for {middle iterms} [clock_sinks middle] {
+    if {![string match clock_middle* $middle]} {
+      continue
+    }
+    set high 0.0
+    foreach iterm $iterms {
+      set high [expr {max($high, [rise_arrival [iterm_pin $iterm] func_slow])}]
+    }
+    dict set latest $middle $high
+    dict set latest tree [expr {max([dict get $latest tree], $high)}]
+  }
+  return $latest
+}
+
+# Give back delay buffers of the balance behind which the clock slew repair made registers
+# later. The balance set every middle buffer's registers at or before the tree's latest
+# arrival, and a repeater or a larger driver above a middle buffer, or between it and one of
+# its leaves, adds its own delay on top. Each middle buffer whose latest register the repair
+# made later, and which now arrives later than the tree's latest before the repair less
+# CLOCK_GIVE_MARGIN, loses as many of the delay buffers in front of it as the excess holds
+# whole or part buffer delays. The freed nets are unrouted. Returns the number given back.
+proc give_back_delays {before} {
+  set block [ord::get_db_block]
+  set after [middle_latest]
+  set limit [expr {[dict get $before tree] - $::env(CLOCK_GIVE_MARGIN)}]
+  puts [format "Give back: latest register %.1f ps before the clock slew repair, %.1f ps after, limit %.1f ps" \
+    [dict get $before tree] [dict get $after tree] $limit]
+  set given 0
+  dict for {middle high} $after {
+    if {$middle eq "tree" || ![dict exists $before $middle]} {
+      continue
+    }
+    set was [dict get $before $middle]
+    if {$high <= $was + 0.5 || $high <= $limit} {
+      continue
+    }
+    set count [expr {int(ceil(($high - $limit) / $::env(CTS_DELAY_STEP)))}]
+    set inst [$block findInst $middle]
+    set removed 0
+    while {$removed < $count} {
+      set head [$inst findITerm A]
+      set net [$head getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_delay_middle* [[$driver getInst] getName]]} {
+        break
+      }
+      set delay [$driver getInst]
+      set input [[$delay findITerm A] getNet]
+      foreach object [list $delay $inst $net $input] {
+        $object setDoNotTouch 0
+      }
+      foreach wired [list $net $input] {
+        if {[$wired getWire] ne "NULL"} {
+          odb::dbWire_destroy [$wired getWire]
+        }
+      }
+      odb::dbInst_destroy $delay
+      $head disconnect
+      $head connect $input
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    puts [format "Give back: %s %.1f ps before, %.1f ps after, %d of %d delay buffers removed" \
+      $middle $was $high $removed $count]
+    incr given $removed
+  }
+  puts "Give back: $given delay buffers removed"
+  return $given
+}
+
 # Time the routed layout on its extracted parasitics
 read_spef $::env(RESULTS_DIR)/route.spef
 read_modes
@@ -230,8 +304,33 @@ report_clock_tree $::env(REPORTS_DIR)/eco_balance_clock.rpt
 report_corners $::env(REPORTS_DIR)/eco_balance_timing.rpt
 
 # Repair the clock tree's edges as the sign-off command's extractor reads them, now that
-# every tree buffer is in place
-repair_clock_slew eco_slew eco_balance
+# every tree buffer is in place, and balance again for the delay that the repair adds: give
+# back the delay buffers that the repair made surplus, and repair the edges again where the
+# freed nets now load a middle buffer. A pass that gives nothing back ends the loop, and
+# after the last pass the edges are repaired once more.
+set before [middle_latest]
+set spef_stage eco_balance
+for {set pass 1} {1} {incr pass} {
+  set spef_stage [repair_clock_slew eco_slew$pass $spef_stage]
+  if {$pass > $::env(CLOCK_GIVE_PASSES)} {
+    break
+  }
+  set masters [lock_placement]
+  global_route -start_incremental
+  set given [give_back_delays $before]
+  hold_clock_tree
+  release_placement $masters
+  if {!$given} {
+    global_route -end_incremental
+    break
+  }
+  set spef_stage eco_give$pass
+  route_and_extract $spef_stage
+}
+set after [middle_latest]
+puts [format "Clock tree latest register %.1f ps before the clock slew repair, %.1f ps after it" \
+  [dict get $before tree] [dict get $after tree]]
+report_clock_tree $::env(REPORTS_DIR)/eco_slew_clock.rpt
 
 # Repair hold and then setup on the extracted wires, with the clock tree held. The margins
 # cover the difference between the flow's extraction and sign-off's, about 3 ps at SS.

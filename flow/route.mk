@@ -36,6 +36,12 @@ export CLOCK_SLEW_AIM := 52
 export CLOCK_SLEW_WIRE := 5
 export CLOCK_SLEW_ROUNDS := 3
 export CLOCK_SLEW_THREADS := 4
+# The balance after the clock slew repair: a middle buffer whose latest register the repair
+# took past the tree's latest before it, less this margin in ps, gives back delay buffers,
+# in at most this many passes. The margin covers the hold and setup repairs after it, which
+# route new wires beside the tree.
+export CLOCK_GIVE_MARGIN := 2
+export CLOCK_GIVE_PASSES := 2
 export HOLD_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
 export ECO_PORT_HOLD_MARGIN := 3
