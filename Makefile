@@ -60,7 +60,8 @@ CI_FLOW     := place route rev1-final
 CI_EXTRACT  := extract rev2-extract grade-extract
 CI_PLACED   := check-early check-floorplan
 CI_ROUTED    = check-power $(addprefix case-,$(POWER_CASES)) check-scan $(addprefix case-,$(CHECK_CASES)) \
-  equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks check-clock-slew \
+  equiv-final $(addprefix case-,$(EQUIV_CASES)) check-clocks check-clocks-listed $(addprefix case-,$(CLOCK_LISTED_CASES)) \
+  check-clock-slew \
   $(addprefix case-,$(SLEW_EDIT_CASES) $(SLEW_SDC_CASES)) case-extract_no_cuts check-xprop check-mix check-route check-route-cases \
   own-check-cases
 CI_STEPS     = rev2-src $(CI_REV2_FLOW) $(CI_GRADE_FLOW) $(CI_FLOW) check-function rev2-check-function $(CI_PLACED) \
@@ -285,7 +286,7 @@ check-floorplan: $(BUILD)/flow/place.def
 
 # Run the project's own checks on the final layout, each under its key in tb/pending
 OWN_CHECKS := equiv_final:equiv-final scan_shift:check-scan xprop_reset:check-xprop cell_mix:check-mix \
-  clock_report:check-clocks clock_slew:check-clock-slew power_ratio:check-power
+  clock_report:check-clocks clock_listed:check-clocks-listed clock_slew:check-clock-slew power_ratio:check-power
 
 own-checks:
 	@failed=0; \
@@ -296,7 +297,7 @@ own-checks:
 	test $$failed -eq 0
 
 # See each own check fail on its bad inputs
-own-cases: check-route-cases check-cases rev2-check-clock-cases check-clock-slew-cases check-power-cases equiv-final-cases \
+own-cases: check-route-cases check-cases rev2-check-clock-cases check-clocks-listed-cases check-clock-slew-cases check-power-cases equiv-final-cases \
   own-check-cases
 
 # See the open-item rule fail on a listed pass and on an unlisted miss

@@ -80,13 +80,15 @@ class Judge:
         self.misses = defaultdict(int)
         self.count = 0
 
-    def item(self, kind, name, figure, target, detail=""):
-        passed = figure <= target
+    def item(self, kind, name, figure, target, detail="", listed=False):
+        # A listed figure is a report's figure, to 0.1 ps, so the item is read to 0.1 ps too
+        passed = round(figure, 1) <= target if listed else figure <= target
         self.count += 1
         if not passed:
             self.misses[kind] += 1
         extra = f" ({detail})" if detail else ""
-        line = f"{'PASS' if passed else 'FAIL'} {kind} {name}: {figure:.1f} ps{extra}, target at most {target:.0f} ps"
+        bound = f"listed figure at most {target:.1f} ps" if listed else f"target at most {target:.0f} ps"
+        line = f"{'PASS' if passed else 'FAIL'} {kind} {name}: {figure:.1f} ps{extra}, {bound}"
         print(line, flush=True)
         self.lines.append(line)
 
@@ -98,7 +100,16 @@ class Judge:
         self.lines.append(line)
 
 
-def judge_corner(judge, corner, gates, leaves):
+def skew_bound(listed, used, corner, name):
+    """The skew target of an item, or its listed figure where one is given"""
+    key = (corner, name)
+    if key in listed:
+        used.add(key)
+        return listed[key], True
+    return SKEW_MAX, False
+
+
+def judge_corner(judge, corner, gates, leaves, listed, used, clock_skew_only):
     summary = {}
 
     # Check that every gate, region and clock is there
@@ -154,9 +165,12 @@ def judge_corner(judge, corner, gates, leaves):
         if not registers:
             judge.fault("structure", corner, f"region {region} has no registers")
             continue
-        judge.item("skew", f"{corner} {region}", max(times) - min(times), SKEW_MAX,
+        if clock_skew_only:
+            continue
+        bound, is_listed = skew_bound(listed, used, corner, region)
+        judge.item("skew", f"{corner} {region}", max(times) - min(times), bound,
                    f"registers {min(registers):.1f} to {max(registers):.1f}"
-                   + (f", SRAMs {min(macros):.1f} to {max(macros):.1f}" if macros else ""))
+                   + (f", SRAMs {min(macros):.1f} to {max(macros):.1f}" if macros else ""), is_listed)
 
     # Insertion delay and skew by clock over every leaf, with the registers that cross from
     # the other clock
@@ -171,14 +185,15 @@ def judge_corner(judge, corner, gates, leaves):
         judge.item("insertion", f"{corner} {clock}", max(own), INSERTION_MAX,
                    f"{len(own)} leaves, min {min(own):.1f}, mean {statistics.fmean(own):.1f}")
         together = own + crossing
-        judge.item("skew", f"{corner} {clock}", max(together) - min(together), SKEW_MAX,
+        bound, is_listed = skew_bound(listed, used, corner, clock)
+        judge.item("skew", f"{corner} {clock}", max(together) - min(together), bound,
                    f"{min(together):.1f} to {max(together):.1f}, with {len(crossing)} crossing registers "
-                   f"of the other clock")
+                   f"of the other clock", is_listed)
         summary[clock] = (min(own), statistics.fmean(own), max(own), max(together) - min(together), len(crossing))
     return summary
 
 
-def write_report(path, results, judge, failed_tables):
+def write_report(path, results, judge, failed_tables, listed, clock_skew_only):
     lines = ["Clock tree check of raisin_voq", "", "Figures are nominal arrivals of the rising edge in ps, from the clock port, on the "
              "routed parasitics: the mean of the early and the late arrival, which carry the "
              "functional constraints' 5% derates.", ""]
@@ -197,6 +212,11 @@ def write_report(path, results, judge, failed_tables):
     lines.append("")
     lines.append(f"Targets: trunk {TRUNK_MAX:.0f}, spread {GATE_SPREAD_MAX:.0f}, gate to leaf {GATE_TO_LEAF_MAX:.0f}, "
                  f"insertion {INSERTION_MAX:.0f}, skew {SKEW_MAX:.0f} (ps, each at most).")
+    if clock_skew_only:
+        lines.append("Skew is judged for each clock only here; the skew of each region is not judged.")
+    if listed:
+        lines.append("Skew items held to their listed figures instead: "
+                     + ", ".join(f"{corner} {name} {figure:.1f}" for (corner, name), figure in sorted(listed.items())) + ".")
     for corner in failed_tables:
         lines.append(f"The table of corner {corner} could not be read.")
     misses = [line for line in judge.lines if line.startswith("FAIL")]
@@ -211,10 +231,31 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", metavar="CORNER=TABLE")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--listed", nargs="*", default=[], metavar="CORNER:ITEM=PS",
+                        help="hold a skew item that the layout is listed as missing to its listed figure "
+                             "instead of the target, so that the miss cannot grow")
+    parser.add_argument("--clock-skew-only", action="store_true",
+                        help="judge the skew of each clock only and not of each region, which the check "
+                             "without this option judges")
     options = parser.parse_args()
     judge = Judge()
     results = {}
     failed_tables = []
+
+    # Read the listed figures
+    listed = {}
+    for entry in options.listed:
+        key, _, figure = entry.partition("=")
+        corner, _, name = key.partition(":")
+        try:
+            listed[(corner, name)] = float(figure)
+        except ValueError:
+            print(f"check-clocks: FAIL, '{entry}' is not CORNER:ITEM=PS")
+            return 1
+        if corner not in REQUIRED_CORNERS + ["typical"] or name not in REGIONS + CLOCKS:
+            print(f"check-clocks: FAIL, '{entry}' names no skew item that the check judges")
+            return 1
+    used = set()
 
     # Read and judge each corner
     for entry in options.tables:
@@ -232,7 +273,8 @@ def main():
         crossing = sum(1 for leaf in leaves if leaf["crossing"])
         print(f"check-clocks: corner {corner}, {len(gates)} gates, {len(leaves)} leaves, {crossing} crossing registers, "
               f"measured in {header.get('seconds', 0):.0f} s", flush=True)
-        results[corner] = (header, judge_corner(judge, corner, gates, leaves))
+        results[corner] = (header, judge_corner(judge, corner, gates, leaves, listed, used,
+                                                   options.clock_skew_only))
 
     # Print the main figures
     for corner, (header, summary) in results.items():
@@ -245,13 +287,15 @@ def main():
         if "trunk" in summary:
             print(f"FIGURE clock_trunk_{corner}_ps {summary['trunk'][1]:.1f}")
 
-    # Count a missing corner as a miss
+    # Count a missing corner as a miss, and a listed figure that no item took
     for corner in REQUIRED_CORNERS:
         if corner not in results and corner not in failed_tables:
             judge.fault("table", corner, "no table given for this corner")
+    for corner, name in sorted(set(listed) - used):
+        judge.fault("listed", f"{corner} {name}", "the listed figure was given, but no item of that corner took it")
 
     # Write the summary and fail on any miss
-    write_report(options.report, results, judge, failed_tables)
+    write_report(options.report, results, judge, failed_tables, listed, options.clock_skew_only)
     missed = sum(judge.misses.values())
     if missed:
         kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(judge.misses.items()))

@@ -82,11 +82,25 @@ clock_session = start=$$(date +%s); \
     echo "check-clocks: corner $(1) failed after $$(( $$(date +%s) - start )) s, see $(2)/clocks_$(1).log"; \
   fi
 
-# Measure every corner into folder $(1) with edit $(2), then judge the tables
+# Measure every corner into folder $(1) with edit $(2), then judge the tables, with the
+# judgement's options $(3)
 check_clocks = mkdir -p $(1) && rm -f $(1)/clocks_*.txt && \
   $(foreach corner,$(CLOCK_CORNERS),{ $(call clock_session,$(corner),$(1),$(2)); } && ) \
   python3 scripts/check_clocks.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(1)/clocks_$(corner).txt) \
-    --report $(1)/clock_check.rpt
+    --report $(1)/clock_check.rpt $(3)
+
+# Run the check in folder $(1) on the layout as Tcl edit $(2) leaves it, with the judgement's
+# options $(3): it must fail, for the reason that the edit's Expect line names
+clock_case = set -o pipefail; mkdir -p $(CHECKS_DIR)/cases; \
+  reason="$$(sed -n 's/^\# Expect: //p' $(2))"; \
+  echo "case $(notdir $(1)): expecting '$$reason'"; \
+  if ( $(call check_clocks,$(1),$(abspath $(2)),$(3)) ) 2>&1 | tee $(1).log | sed 's/^/  /'; then \
+    echo "case $(notdir $(1)): FAIL, the check passed a bad clock tree"; exit 1; \
+  fi; \
+  if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(1).log; then \
+    echo "case $(notdir $(1)): FAIL, the check failed for another reason"; exit 1; \
+  fi; \
+  echo "case $(notdir $(1)): PASS, the check failed as expected"
 
 .PHONY: check-clocks check-clock-cases $(addprefix case-,$(CLOCK_CASES))
 
@@ -99,17 +113,27 @@ check-clocks: $(CLOCK_ODB)
 check-clock-cases: $(addprefix case-,$(CLOCK_CASES))
 
 $(addprefix case-,$(CLOCK_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
-	@set -o pipefail; mkdir -p $(CHECKS_DIR)/cases; \
-	reason="$$(sed -n 's/^# Expect: //p' $<)"; \
-	echo "case $*: expecting '$$reason'"; \
-	if ( $(call check_clocks,$(CHECKS_DIR)/cases/$*,$(abspath $<)) ) 2>&1 \
-	  | tee $(CHECKS_DIR)/cases/$*.log | sed 's/^/  /'; then \
-	  echo "case $*: FAIL, the check passed a bad clock tree"; exit 1; \
-	fi; \
-	if [ -z "$$reason" ] || ! grep -qE -- "$$reason" $(CHECKS_DIR)/cases/$*.log; then \
-	  echo "case $*: FAIL, the check failed for another reason"; exit 1; \
-	fi; \
-	echo "case $*: PASS, the check failed as expected"
+	@$(call clock_case,$(CHECKS_DIR)/cases/$*,$<,)
+
+# Revision 1's layout is listed as missing the skew target over every sink (tb/pending). No
+# change to the flow may make that miss larger, so a check of its own holds core_clk's skew
+# over every sink at SS and TT to the figures that the miss was listed with before the clock
+# slew repair, those of final DEF a4a13fe1 (run 051). It judges the skew of each clock and not
+# of each region, which the clock report judges, and every other item keeps its target, the
+# skew of 60 ps at FF included.
+CLOCK_LISTED := slow:core_clk=81.6 typical:core_clk=66.2
+CLOCK_LISTED_DIR   ?= $(CHECKS_DIR)/clocks_listed
+CLOCK_LISTED_CASES := $(basename $(notdir $(wildcard tests/cases/clocklisted_*.tcl)))
+
+.PHONY: check-clocks-listed check-clocks-listed-cases $(addprefix case-,$(CLOCK_LISTED_CASES))
+check-clocks-listed: $(CLOCK_ODB)
+	@$(call check_clocks,$(CLOCK_LISTED_DIR),,--clock-skew-only --listed $(CLOCK_LISTED))
+
+# The same check must fail on revision 1's layout as each bad case edits it
+check-clocks-listed-cases: $(addprefix case-,$(CLOCK_LISTED_CASES))
+
+$(addprefix case-,$(CLOCK_LISTED_CASES)): case-%: tests/cases/%.tcl $(CLOCK_ODB)
+	@$(call clock_case,$(CHECKS_DIR)/cases/$*,$<,--clock-skew-only --listed $(CLOCK_LISTED))
 
 # Parasitics of a final layout from OpenROAD's extractor, the engine that the sign-off command
 # runs, with the platform's cut resistances (scripts/extract_rcx.tcl). The file and its log
