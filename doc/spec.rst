@@ -837,8 +837,8 @@ no long branch, and drives a second one beside the clock pin
 (``clock_sram_delay``, ``BUFx8_ASAP7_75t_SL``). The second buffer adds about
 24 ps at SS and 14 ps at FF and brings the macro clock pins inside the
 registers' window, so the skew counted over every sink, SRAM clock pins
-included, meets 60 ps (51.7 ps at SS, run 045). Revision 1's layout keeps the
-single buffer, and its skew over every sink is 89.4 ps at SS. The macro's hold
+included, meets 60 ps (39.0 ps at SS, run 051). Revision 1's layout keeps the
+single buffer, and its skew over every sink is 81.6 ps at SS. The macro's hold
 time of 50 ps needs hold buffers on the data inputs at FF, 4,540 on 1,709
 inputs in revision 2 against 1,200 on 752 in revision 1. Clocking the macro as
 a register would need two or three on each input. Its 50 ps setup time leaves
@@ -854,7 +854,8 @@ their common point, the fewer hold buffers the shift mode needs.
 The taps are balanced to one insertion delay with delay buffers at the tree
 stage and again on the global routes. After detailed routing the ECO stage
 balances the middle buffers on the extracted wires, which brings the skew
-within its target, and then repairs hold, setup and slew. In revision 1 every
+within its target, repairs the tree's edges and balances again for the
+repair's delay (below), and then repairs hold, setup and slew. In revision 1 every
 middle buffer is raised to the slowest one. In revision 2 they are raised to
 the 90th percentile of their means, because a few slow middle buffers on long
 hauls would otherwise delay every other one by up to 18 ps, which moves the
@@ -916,9 +917,25 @@ larger cell of its footprint, and the nets of the clock ports are left. It
 repeats until no net is mended, at most three times. The aim is 8 ps under the
 limit, since the hold and setup repairs after it route new wires beside the
 tree, which raised one haul's far end by 4.3 ps or more in a trial (run 045).
-Revision 1's layout gets 7 repeaters and revision 2's 8, which make the
-branches behind them later, so the skew over every sink is 51.7 ps at SS in
-revision 2.
+Revision 1's layout gets 7 repeaters and revision 2's 8.
+
+A repeater delays the registers behind it, on top of the balance, which had
+already given most middle buffers a delay buffer: the latest register of the
+middle buffers behind one rose by 10 ps to 27 ps at SS in the flow's timing
+(run 051). The ECO stage therefore balances again once the edges are repaired:
+it reads the latest register of every middle buffer before and after the
+repair, and a middle buffer whose latest register the repair made later, and
+that now arrives later than the tree's latest register before the repair less 2
+ps, gives back as many of its delay buffers as the excess holds whole or part
+buffer delays. The freed nets are routed again and the edges repaired once
+more, at most twice. The 2 ps cover the hold and setup repairs that follow and
+route new wires beside the tree. Revision 1 gives back 5 delay buffers, and its
+latest register returns to its figure before the repair, so its skew over every
+sink is the 81.6 ps at SS, 66.2 ps at TT and 57.2 ps at FF that it was without
+the repair. Revision 2 gives back 5. Three middle buffers behind its repeaters
+have no delay buffer in front of them and stay over the limit, the latest of
+them 4.1 ps past the tree's latest register before the repair; its skew over
+every sink is 39.0 ps at SS, 36.6 ps at TT and 36.4 ps at FF (run 051).
 
 The tree should keep 5 ps below the limit at every corner, so that a later ECO
 that reroutes a clock net around a new cell cannot break it. On the slowest tap
@@ -931,7 +948,7 @@ the core clock multiplexer and 57.6 ps at the scan clock's input buffer in
 shift mode, and it reads 48.5 ps at TT and 48.0 ps at FF. Revision 2's and the
 grade's do not keep it at SS: the gate of ingress port 2 drives nine hauls, and
 its output and their inputs read 58.1 ps to 59.0 ps at SS (48.5 ps at TT and
-47.7 ps at FF over the whole tree), with 11 pins above 55 ps (run 045). The
+47.7 ps at FF over the whole tree), with 11 pins above 55 ps (run 051). The
 tree stage gives the trunk and the hauls a rule of twice the width and
 spacing, but the router draws their wires at each layer's default width.
 
@@ -991,8 +1008,8 @@ Revision 2 synthesizes to 108,512 cells with 27,098 registers, 2,906 cells
 more than revision 1, mostly the read buffer's fifth entry (135 registers in
 each ingress manager) and its wider multiplexers. At the same starting
 utilization its outline is 63,438 um2 against revision 1's 62,235 um2, and
-the layout has 138,286 cells after repair, 16,455 of them hold buffers
-(run 045). The table below counts
+the layout has 138,356 cells after repair, 16,530 of them hold buffers
+(run 051). The table below counts
 revision 1.
 
 Cells by unit
@@ -1197,17 +1214,11 @@ mean leaf clock, and a register clocked later than the mean loses the
 difference. The cell figures come from the kit's Liberty views at SS (0.63 V,
 100 C), read at a 40 ps data edge, a 60 ps clock edge (the clock-path slew
 limit) and a 2.88 fF load. The clock figures are those of the clock report of
-run 040 at SS, on the tree of revision 2's layout, which the grade keeps. The
-trunk reaches the regional gates at 89.5 ps to 90.4 ps, the mean leaf of each
-region follows its gate by 220.7 ps to 240.0 ps, and the insertion delay is at
-most 339.0 ps on core_clk and 335.0 ps on cfg_clk. The clock slew repeaters of
-the final layout (run 045) come after the tree is balanced and raise the
-largest insertion delay to 352.7 ps on core_clk and 344.7 ps on cfg_clk, with
-the trunk and the gate to mean leaf as before (220.5 ps to 240.0 ps). On
-352.7 ps the OCV terms below grow by at most 1 ps (35 ps from the root, 18 ps
-at a port), which the budgets were not recomputed for; the grade's timing, which
-counts the real tree, keeps +5.8 ps of setup at SS in the flow (run 045) and
-+7.6 ps in sign-off (run 049). The SRAM view is
+run 051 at SS, on the final tree of revision 2's layout, with the clock slew
+repair and the balance after it, which the grade keeps. The trunk reaches the
+regional gates at 89.5 ps to 90.4 ps, the mean leaf of each region follows its
+gate by 220.5 ps to 240.0 ps, and the insertion delay is at most 340.1 ps on
+core_clk and 336.1 ps on cfg_clk. The SRAM view is
 characterized at the typical corner only, so the SRAM figures and the budgets
 built on them are estimates.
 
@@ -1257,17 +1268,17 @@ built on them are estimates.
      - 5% early and 5% late on the 241 ps below the regional gate
    * - OCV from the root
      - 34 ps
-     - 5% early and 5% late on the 339 ps insertion delay. The clock paths of
+     - 5% early and 5% late on the 340 ps insertion delay. The clock paths of
        two regions part at the root, and the two trees of a crossing share no
        path in the block.
    * - spread between regions
      - 20 ps
-     - the target between regional gates, which also covers the 18.9 ps
-       between the earliest and the latest mean leaf of the regions (310.7 ps
+     - the target between regional gates, which also covers the 19.1 ps
+       between the earliest and the latest mean leaf of the regions (310.5 ps
        and 329.6 ps)
    * - OCV at a port
      - 17 ps
-     - 5% of the 339 ps insertion delay of the port register
+     - 5% of the 340 ps insertion delay of the port register
    * - OCV on the trunk
      - 5 ps
      - 5% of the 90.4 ps trunk
@@ -1302,7 +1313,7 @@ section Gate enable budget.
    * - leaf flop to the regional gate of another region
      - 388 ps
      - 464 ps
-     - 833 - 241 - 48 - 30 - 85 - 21 (OCV, 5% late on the 339 ps of the launch
+     - 833 - 241 - 48 - 30 - 85 - 21 (OCV, 5% late on the 340 ps of the launch
        clock and 5% early on the trunk) - 20 (spread between regions)
    * - leaf flop to its own regional gate
      - 417 ps
@@ -1394,13 +1405,13 @@ need hold delay at every corner:
      - 50 ps macro hold on ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``,
        and 10 ps hold uncertainty
      - hold buffers ahead of the macro pins, 4,540 on 1,709 inputs, which
-       leave at least 12.8 ps of hold slack at FF (run 045). The macro clocks
-       range from 7.0 ps behind to 14.8 ps ahead of the mean leaf of their
-       region at FF (clock report of run 045).
+       leave at least 12.7 ps of hold slack at FF (run 051). The macro clocks range from 6.8 ps behind to
+       14.9 ps ahead of the mean leaf of their region at FF (clock report of
+       run 051).
    * - crossing between core_clk and cfg_clk
      - the capture register's hold time, 10 ps hold uncertainty and 21 ps of
        OCV at FF, 5% early and 5% late on the insertion delay of the two
-       trees (208.4 ps and 213.4 ps mean at FF, clock report of run 045),
+       trees (208.1 ps and 213.1 ps mean at FF, clock report of run 051),
        which share no path in the block
      - hold buffers where the launch register's clock-to-output and the
        logic fall short. The launch registers stay LVT.
@@ -1413,7 +1424,7 @@ is clocked ahead of its region's mean, so every macro input needs hold delay.
 Each hold buffer, a ``BUFx2_ASAP7_75t_L`` or ``BUFx4_ASAP7_75t_L``, takes about
 30 ps to 45 ps at SS out of the 628 ps from a register to an SRAM input, and
 the macro inputs keep at least 474 ps of setup slack at SS at 1.1 GHz
-(run 045). A crossing pair of LVT registers with no logic between them is a few
+(run 051). A crossing pair of LVT registers with no logic between them is a few
 picoseconds short at FF, so hold repair gives it the delay. An SLVT launch
 register would widen the gap, and the grade's ECO keeps every register as it
 is.
