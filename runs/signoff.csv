@@ -5,19 +5,19 @@ raisin_voq,bench_idle_start_ns,110
 raisin_voq,bench_latency_cycles,12
 raisin_voq,bench_workload_end_ns,1811
 raisin_voq,bench_workload_start_ns,192
-raisin_voq,cell_area_um2,19365.9
+raisin_voq,cell_area_um2,19364
 raisin_voq,core_area_um2,60097.8
 raisin_voq,die_area_um2,62234.8
 raisin_voq,excepted_endpoints,8
 raisin_voq,exceptions,8
-raisin_voq,hold_slack_ns,0.006097
+raisin_voq,hold_slack_ns,0.006653
 raisin_voq,max_delays_ns,0.4
 raisin_voq,period_ns,0.909
-raisin_voq,power_mw,203.422
-raisin_voq,setup_slack_ns,0.03191
+raisin_voq,power_mw,203.406
+raisin_voq,setup_slack_ns,0.032902
 raisin_voq,synth_cells,105590
 raisin_voq,timed_endpoints,110148
-raisin_voq,wire_length_um,1.42873e+06
+raisin_voq,wire_length_um,1.42871e+06
 raisin_voq_1200,bench_cycles_per_flit,16
 raisin_voq_1200,bench_idle_end_ns,1933
 raisin_voq_1200,bench_idle_start_ns,101
