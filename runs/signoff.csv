@@ -43,7 +43,7 @@ raisin_voq_rev2,bench_idle_start_ns,110
 raisin_voq_rev2,bench_latency_cycles,12
 raisin_voq_rev2,bench_workload_end_ns,1811
 raisin_voq_rev2,bench_workload_start_ns,192
-raisin_voq_rev2,cell_area_um2,21032
+raisin_voq_rev2,cell_area_um2,21037.3
 raisin_voq_rev2,core_area_um2,61279.7
 raisin_voq_rev2,die_area_um2,63437.6
 raisin_voq_rev2,excepted_endpoints,8
@@ -51,8 +51,8 @@ raisin_voq_rev2,exceptions,8
 raisin_voq_rev2,hold_slack_ns,0.009471
 raisin_voq_rev2,max_delays_ns,0.4
 raisin_voq_rev2,period_ns,0.909
-raisin_voq_rev2,power_mw,210.605
-raisin_voq_rev2,setup_slack_ns,0.012254
+raisin_voq_rev2,power_mw,210.603
+raisin_voq_rev2,setup_slack_ns,0.011972
 raisin_voq_rev2,synth_cells,108496
 raisin_voq_rev2,timed_endpoints,115108
-raisin_voq_rev2,wire_length_um,1.51991e+06
+raisin_voq_rev2,wire_length_um,1.51994e+06
