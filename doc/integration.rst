@@ -9,12 +9,14 @@ resets at the center of the north edge. What the ports and registers do is
 specified in Raisin-VOQ Interface. The hand-off is revision 2 with its port
 repairs at 1.1 GHz, laid out from its own synthesis, and its 1.2 GHz grade, a
 timing ECO of that layout described in section Speed grade 1.2 GHz, whose
-layouts commit ``57b3a2a`` and every later commit build (run 045). The ECO
+layouts commit ``92859cc`` and every later commit build (run 051). The ECO
 stage of that layout repairs the clock tree's edges on the parasitics that the
-sign-off command extracts. The figures below come from revision 2's final
-layout of run 045 and from the views that ``make views`` wrote from it, unless
-they name the grade or a sign-off. Both passed sign-off on these layouts,
-revision 2 in run 048 and the grade in run 049.
+sign-off command extracts, and balances the tree again for the repair's delay.
+The figures below come from revision 2's final layout of run 051 and from the
+views that ``make views`` wrote from it, unless they name the grade or a
+sign-off. Revision 2 passed sign-off on these layouts in run 054; the grade's
+whole sign-off on them did not finish in this version, and its figures below
+are those of run 049, on the layout before the balance after the repair.
 
 A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
 hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
@@ -66,9 +68,9 @@ The 1.2 GHz grade is revision 2 with faster logic. Its function, registers,
 ``ID`` value, outline, pins, clock tree, scan chains and port order are
 revision 2's, so it takes the same place in the chip, and software cannot
 tell the two apart. It is a timing ECO of revision 2's routed layout, which
-changed 2,443 cells in place, mostly LVT logic cells swapped for their SLVT
-twins, and added 80, with no cell moved (Raisin-VOQ Specification, section
-Timing ECO, and run 045).
+changed 2,451 cells in place, mostly LVT logic cells swapped for their SLVT
+twins, and added 71, with no cell moved (Raisin-VOQ Specification, section
+Timing ECO, and run 051).
 
 .. list-table::
    :header-rows: 1
@@ -127,14 +129,15 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 049), fed at
+The grade draws more power at the higher clock. Its sign-off (run 049, on the
+layout before the balance after the clock slew repair), fed at
 the M9 straps as in section Power, gives 230.2 mW on the workload test
 at TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of
 1.70% on VDD and 1.77% on VSS. Both figures are estimates, because the SRAM has a typical view
 only. The standard cells draw 2.66 mW idle and 123.8 mW at full load at TT, a
-ratio of 2.14% (``make grade-check-power``, run 045). In the flow's timing the
+ratio of 2.14% (``make grade-check-power``, run 052). In the flow's timing the
 grade keeps +5.8 ps of setup at SS, on a path inside the block, and +10.0 ps of
-hold at FF, and the ``ing_valid`` paths keep at least +8.9 ps (run 045).
+hold at FF, and the ``ing_valid`` paths keep at least +8.8 ps (run 051).
 
 ``make views`` writes the grade's views into ``build/views_1200`` by the same
 rules and with the same files as revision 2's in section Hand-off views, from
@@ -219,7 +222,7 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. Your clock tree must therefore reach the block's
 clock pins earlier than your own registers that talk to the block, by the mean
 latency below, at each corner. The clock check of revision 2's final layout
-(``make rev2-check-clocks``, run 045) gives these arrivals over every register
+(``make rev2-check-clocks``, run 051) gives these arrivals over every register
 and SRAM clock pin, as the mean of early and late arrival under the 5%
 derates.
 
@@ -233,26 +236,26 @@ derates.
      - cfg_clk mean
      - cfg_clk range
    * - SS
-     - 320.1 ps
-     - 301.1 ps to 352.7 ps
-     - 320.4 ps
-     - 316.3 ps to 344.7 ps
+     - 319.6 ps
+     - 301.1 ps to 340.1 ps
+     - 319.9 ps
+     - 315.9 ps to 336.1 ps
    * - TT
-     - 247.2 ps
-     - 229.7 ps to 275.5 ps
-     - 250.9 ps
-     - 247.3 ps to 267.9 ps
+     - 246.9 ps
+     - 229.6 ps to 266.2 ps
+     - 250.6 ps
+     - 247.0 ps to 262.1 ps
    * - FF
-     - 208.4 ps
-     - 190.7 ps to 233.9 ps
-     - 213.4 ps
-     - 209.9 ps to 226.2 ps
+     - 208.1 ps
+     - 190.7 ps to 227.1 ps
+     - 213.1 ps
+     - 209.7 ps to 222.1 ps
 
-The SRAM clock pins lie inside the same range (302.1 ps to 332.0 ps at SS). Every figure meets the
+The SRAM clock pins lie inside the same range (302.1 ps to 331.8 ps at SS). Every figure meets the
 specification's 380 ps of insertion delay and 60 ps of skew. The timing models
 carry the tree as the minimum and maximum clock tree path of each clock pin.
 At the smallest input slew of their tables they give the paths below for
-revision 2 (run 045), and the grade's models differ from them by at most
+revision 2 (run 051), and the grade's models differ from them by at most
 0.1 ps.
 
 .. list-table::
@@ -263,14 +266,14 @@ revision 2 (run 045), and the grade's models differ from them by at most
      - core_clk
      - cfg_clk
    * - SS
-     - 270.7 ps to 337.6 ps
-     - 290.8 ps to 328.5 ps
+     - 270.6 ps to 330.1 ps
+     - 290.6 ps to 321.1 ps
    * - TT
-     - 210.2 ps to 266.9 ps
-     - 230.9 ps to 258.3 ps
+     - 210.2 ps to 261.3 ps
+     - 230.7 ps to 253.5 ps
    * - FF
-     - 176.9 ps to 228.9 ps
-     - 198.5 ps to 220.4 ps
+     - 176.9 ps to 225.1 ps
+     - 198.3 ps to 217.0 ps
 
 
 Resets
@@ -324,7 +327,7 @@ Each strap is 1.6 um wide, and the straps of one net repeat every 16.2 um.
      - horizontal, lower edges at y 6.56 um + 16.2 um k, from x 2.16 um to
        254.34 um
 
-Connect your grid to every strap. Revision 2's sign-off (run 048) feeds each
+Connect your grid to every strap. Revision 2's sign-off (run 054) feeds each
 supply at its M9 straps, at the TT corner, and gives a static IR drop of 1.56%
 on VDD and 1.62% on VSS (10.9 mV and 11.3 mV of 0.7 V), so the block uses
 about half of the specification's 3% per rail. Drops in a hierarchy add, so
@@ -333,7 +336,7 @@ leaves. For a chip limit of 3% that is 1.44% on VDD and 1.38% on VSS. The same
 run gives 210.6 mW on the workload test at TT. Each SRAM macro is counted at
 4 mW, so both figures are estimates. The standard cells draw 2.43 mW idle and
 113.4 mW at full load at TT, a ratio of 2.14% (``make rev2-check-power``,
-run 045).
+run 052).
 
 
 Keep-outs and routing layers
@@ -402,12 +405,12 @@ not timed. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it, and
 every output with a 10 fF load. The ``ing_valid`` pins feed the ingress clock
 gates through one OR gate and have 162 ps inside the block (Raisin-VOQ
 Specification, section Gate enable budget), so their input budget cannot be
-traded. On the final layout of run 045 the timer gives these paths +37.4 ps
-or more at SS. The flow's timing gives +11.8 ps of setup at SS and +10.0 ps
+traded. On the final layout of run 051 the timer gives these paths +37.3 ps
+or more at SS. The flow's timing gives +10.5 ps of setup at SS and +10.0 ps
 of hold at FF over the whole block, and its worst path, the worst port path
-too, runs from ``egr_pause[0]`` into its egress queue. Of the block's 16,455
-hold buffers, 8,285 sit at the input ports and 4,540 on the SRAM inputs
-(run 045). Every
+too, runs from ``egr_pause[0]`` into its egress queue. Of the block's 16,530
+hold buffers, 8,282 sit at the input ports and 4,540 on the SRAM inputs
+(run 051). Every
 output is driven by a register.
 
 
@@ -418,7 +421,7 @@ The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, built from
 ASAP7 ``SDFH`` flops. The flops have output QN only, so a chain inverts the
 data that it shifts where it passes an odd number of inversions. The SRAM
 macros are not in the chains. The table comes from the scan shift check of
-revision 2's final layout (``make rev2-check-scan``, run 045), which shifted a
+revision 2's final layout (``make rev2-check-scan``, run 052), which shifted a
 pattern through every chain without a wrong bit. The grade's chains are the
 same.
 
@@ -538,7 +541,7 @@ timing model is written in a session of its own with only its corner loaded.
 Each view is read back once by the tool that uses it, and ``make views`` fails
 where a view cannot be read or where its pins differ from the RTL ports in
 name, direction or width. ``make views-cases`` shows each read-back failing on
-a view edited by a case in ``tests/cases``. On the layouts of run 045 all 12
+a view edited by a case in ``tests/cases``. On the layouts of run 051 all 12
 read-backs passed for revision 2 and all 12 for the grade, with the figures
 below.
 
@@ -585,24 +588,24 @@ The timer finds the following worst slack on the views.
      - Grade setup
      - Grade hold
    * - func, SS
-     - +11.8 ps
+     - +10.5 ps
      - +30.5 ps
      - +5.8 ps
      - +30.6 ps
    * - func, TT
-     - +142.2 ps
+     - +142.1 ps
      - +17.5 ps
-     - +108.4 ps
+     - +108.3 ps
      - +17.6 ps
    * - func, FF
      - +195.5 ps
      - +10.0 ps
-     - +157.7 ps
+     - +157.8 ps
      - +10.0 ps
    * - shift, SS
-     - +168.5 ps
+     - +169.4 ps
      - +30.5 ps
-     - +168.5 ps
+     - +169.4 ps
      - +30.6 ps
 
 Note the following before you use the views:
