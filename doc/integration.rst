@@ -14,9 +14,8 @@ stage of that layout repairs the clock tree's edges on the parasitics that the
 sign-off command extracts, and balances the tree again for the repair's delay.
 The figures below come from revision 2's final layout of run 051 and from the
 views that ``make views`` wrote from it, unless they name the grade or a
-sign-off. Revision 2 passed sign-off on these layouts in run 054; the grade's
-whole sign-off on them did not finish in this version, and its figures below
-are those of run 049, on the layout before the balance after the repair.
+sign-off. Both passed sign-off on these layouts, revision 2 in run 054 and the
+grade in run 055.
 
 A chip that placed release 1.3 (commit ``b6ac552``, run 032) must take this
 hand-off's abstract (LEF) and the pin, strap and keep-out positions below,
@@ -129,8 +128,7 @@ those of revision 2 in section Clocks, because the grade keeps its tree.
      - 4 ns
      - as at 1.1 GHz
 
-The grade draws more power at the higher clock. Its sign-off (run 049, on the
-layout before the balance after the clock slew repair), fed at
+The grade draws more power at the higher clock. Its sign-off (run 055), fed at
 the M9 straps as in section Power, gives 230.2 mW on the workload test
 at TT, with each SRAM macro counted at 4.4 mW, and a static IR drop of
 1.70% on VDD and 1.77% on VSS. Both figures are estimates, because the SRAM has a typical view

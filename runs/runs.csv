@@ -60,3 +60,4 @@ run,date,commit or note,stage reached,setup wns core_clk ps,setup tns core_clk p
 052,2026-12-28,CI on a clean clone of f3d1409 with CI_THREADS=9 beside the sign-off of run 053 (72 of 72 steps in 4284 s; final DEFs 2ac0cedd 8c65c920 c08b44ae as on the main checkout),final,10.5,0,10.0,,0,21037,138356,71.2
 053,2026-12-28,whole sign-off of revision 1 on the layout of run 051 with --record: SIGNOFF PASS (28 passed; setup +32.9 ps; hold +6.7 ps at FF; port skew 20.8 ps),signoff,32.9,0,6.7,,0,19364,128215,69.9
 054,2026-12-28,whole sign-off of revision 2 on the layout of run 051 with --record: SIGNOFF PASS (28 passed; setup +12.0 ps; hold +9.5 ps at FF; port skew 22.5 ps; die goal 63438 of 63700 um2),signoff,12.0,0,9.5,,0,21037,138356,71.2
+055,2026-12-28,whole sign-off of the 1.2 GHz grade on the layout of run 051 with --record: SIGNOFF PASS (29 passed; setup +8.8 ps; hold +9.5 ps at FF; frozen 7 of 7; 71 added and 2451 resized and 241 nets),signoff,8.8,0,9.5,,0,21043,138427,71.2

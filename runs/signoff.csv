@@ -24,7 +24,7 @@ raisin_voq_1200,bench_idle_start_ns,101
 raisin_voq_1200,bench_latency_cycles,12
 raisin_voq_1200,bench_workload_end_ns,1659
 raisin_voq_1200,bench_workload_start_ns,176
-raisin_voq_1200,cell_area_um2,21038.4
+raisin_voq_1200,cell_area_um2,21043
 raisin_voq_1200,core_area_um2,61279.7
 raisin_voq_1200,die_area_um2,63437.6
 raisin_voq_1200,excepted_endpoints,8
@@ -32,11 +32,11 @@ raisin_voq_1200,exceptions,8
 raisin_voq_1200,hold_slack_ns,0.009471
 raisin_voq_1200,max_delays_ns,0.4
 raisin_voq_1200,period_ns,0.833
-raisin_voq_1200,power_mw,230.238
-raisin_voq_1200,setup_slack_ns,0.007556
+raisin_voq_1200,power_mw,230.233
+raisin_voq_1200,setup_slack_ns,0.008827
 raisin_voq_1200,synth_cells,108496
 raisin_voq_1200,timed_endpoints,115108
-raisin_voq_1200,wire_length_um,1.52024e+06
+raisin_voq_1200,wire_length_um,1.52019e+06
 raisin_voq_rev2,bench_cycles_per_flit,16
 raisin_voq_rev2,bench_idle_end_ns,2110
 raisin_voq_rev2,bench_idle_start_ns,110

@@ -34,14 +34,11 @@ mostly LVT logic swapped for its SLVT twin, and 71 added, with no cell moved
 (`doc/images/grade.png`). The picture shows revision 2's routed layout with
 its clock nets.
 
-Revision 1 and revision 2 are signed off on their final layouts: the whole
+All three configurations are signed off on their final layouts. The whole
 sign-offs with `--record` gave SIGNOFF PASS with 28 checks for revision 2
-(run 054) and 28 for revision 1 (run 053). The grade's whole sign-off on its
-new layout (final DEF c08b44ae) was started and had passed 24 of its checks
-when this version was written; it did not finish, and the grade's sign-off is
-open. Its last whole sign-off, run 049, was on the layout before the balance
-after the clock slew repair. No release was made, and release 1.3 stays the
-last.
+(run 054), 29 for the grade, its frozen table and ECO goals among them
+(run 055), and 28 for revision 1 (run 053). No release was made, and release
+1.3 stays the last.
 
 Release 1.3 (commit `b6ac552`, run 032) is revision 2 before its port repairs,
 made as a functional ECO of revision 1's routed layout. Its ECO rules and
@@ -59,29 +56,29 @@ its listed miss gives (81.6 ps at SS, 66.2 ps at TT), and
 
 | target | limit | revision 2 | 1.2 GHz grade | revision 1 | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +12.0 ps; flow +10.5 ps | sign-off not finished; flow +5.8 ps | sign-off +32.9 ps; flow +25.4 ps | 054, 055, 053, 051 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 909 ps (grade: 833 ps) | sign-off WNS +12.0 ps; flow +10.5 ps | sign-off +8.8 ps; flow +5.8 ps | sign-off +32.9 ps; flow +25.4 ps | 054, 055, 053, 051 |
 | cfg clock, setup at SS | 1,818 ps (grade: 1,666 ps) | flow WNS +169.4 ps | flow +127.3 ps | flow +209.0 ps | 051 |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +9.5 ps at FF (func and shift), +17.2 ps at TT, +30.3 ps at SS; flow +10.0 ps at FF | sign-off not finished; flow +10.0 ps | sign-off +6.7 ps at FF (shift; func +7.2 ps), +17.1 ps at TT, +23.2 ps at SS | 054, 055, 053, 051 |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 | sign-off WNS +9.5 ps at FF (func and shift), +17.2 ps at TT, +30.3 ps at SS; flow +10.0 ps at FF | sign-off +9.5 ps, +17.3 ps, +30.4 ps; flow +10.0 ps | sign-off +6.7 ps at FF (shift; func +7.2 ps), +17.1 ps at TT, +23.2 ps at SS | 054, 055, 053, 051 |
 | trunk, root to each regional gate | at most 150 ps | 89.5 to 90.4 ps at SS | the same | 85.4 to 87.0 ps | 051, clock report |
 | regional gates against each other | within 20 ps | 0.8 ps at SS | the same | 1.6 ps | 051, clock report |
 | regional gate to mean leaf (plan) | at most 250 ps | 220.5 to 240.0 ps at SS, 173.4 to 187.9 ps at TT | the same | 224.5 to 241.1 ps | 051, clock report |
 | insertion delay, core_clk and cfg_clk | at most 380 ps | 340.1 and 336.1 ps at SS, 266.2 and 262.1 ps at TT | the same | 334.5 and 335.0 ps | 051, clock report |
 | skew over every sink, SRAM clock pins and crossing registers included | at most 60 ps | 39.0 ps (core_clk) and 29.3 ps (cfg_clk) at SS, 36.6 and 27.1 ps at TT, 36.4 and 25.9 ps at FF | the same | 81.6 ps (core_clk) at SS and 66.2 ps at TT, not met (listed, and held to these figures by `make check-clocks-listed`); 57.2 ps at FF | 051, clock report |
 | clock-path slew, every tree pin, both modes, on the sign-off extractor's parasitics | at most 60 ps (constraints), and 5 ps below it by design | 59.0 ps at SS, on the hauls of the ingress 2 gate, 48.5 ps at TT, 47.7 ps at FF; the 5 ps margin is not kept at SS (11 pins above 55 ps) | the same | 56.5 ps at SS (57.6 ps in shift mode), both on nets of the clock ports, 51.5 ps on the tree's own nets; 48.5 ps at TT, 48.0 ps at FF | 051, slew check |
-| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps | whole sign-off not finished | met, worst 235 ps | 054, 055, 053 |
-| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 22.5 ps of the mean (limit 45.5 ps) | not finished (limit 41.7 ps) | 20.8 ps | 054, 055, 053 |
+| slew on every pin, sign-off | at most 320 ps | met, worst 256 ps | met, worst 256 ps | met, worst 235 ps | 054, 055, 053 |
+| port budgets: flit 410 ps, AXI4-Lite 730 ps, scan 4 ns (grade: 376 ps, 669 ps, 4 ns) | as stated | port registers within 22.5 ps of the mean (limit 45.5 ps) | 22.5 ps (limit 41.7 ps) | 20.8 ps | 054, 055, 053 |
 | idle power over full-load power, standard cells | at most 15% | 2.14% (2.43 mW idle, 113.4 mW full load, TT) | 2.14% (2.65 mW, 123.8 mW) | 2.28% | 052, power check |
 | SLVT share of cells | at most 32% | 2.4% | 4.2% | 2.7% | 051, mix check |
 | outline aspect, starting utilization, die area | at most 1.3, 63%, 63,700 um2 (revision 1: 62,500 um2) | 1.04 at 63%, die 63,438 um2 | the same | 1.04, die 62,235 um2 | 051, 053, 054 |
 | pin edges | west, east, south, north centre | held by the floorplan check | unchanged (frozen) | held by the floorplan check | 052 |
 | signal layers | M1 to M7 | M1 to M7, 0 router rule violations, DRC and LVS clean | the same | the same | 051, 054, 055, 053 |
-| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.56% on VDD, 1.62% on VSS | not finished | 1.46% and 1.46% | 054, 055, 053 |
-| power on test=workload, TT | reported | 210.6 mW | not finished | 203.4 mW | 054, 055, 053 |
+| static IR drop per rail, 4 mW per SRAM (grade: 4.4 mW) | at most 3% | 1.56% on VDD, 1.62% on VSS | 1.70% and 1.77% | 1.46% and 1.46% | 054, 055, 053 |
+| power on test=workload, TT | reported | 210.6 mW | 230.2 mW | 203.4 mW | 054, 055, 053 |
 | sustained rate | 16 cycles a flit | 16.00 (test=workload); after a release of every egress, 16 from 8,000 cycles at the latest (Raisin-VOQ Interface, section Throughput and latency) | the same | 16.00 | 054, 055, 039, 053 |
 | uncontended latency, first beat in to first beat out | at most 15 cycles | 12 (test=latency) | 12 | 12 | 054, 053 |
 | size | about 106,000 synthesized cells with 16 macros (the plan's 85,000 placed cells, corrected in the specification) | 108,512 synthesized, 138,356 placed | 108,512 and 138,427 | 105,590 and 128,215 | 051 |
-| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 71, 0, 0 and 2,451 (flow) | | 055, 051 |
-| grade ECO nets rerouted | 1,000 | | 170 routed by the ECO (flow) | | 055, 051 |
+| grade ECO cells added, removed, moved and resized | 200, 0, 0 and 3,000 (specification) | | 71, 0, 0 and 2,451 | | 055, 051 |
+| grade ECO nets rerouted | 1,000 | | 241 (170 routed by the ECO) | | 055, 051 |
 | mutants caught | 85% of 30, 70% of 20 in control logic (sign-off configuration) | 30 of 30 and 18 of 20 (3 and 1 others proved equivalent) | the same | 28 of 30 and 19 of 20 | 054, 055, 053 |
 | RTL line and branch coverage | 90% | 100% | the same | 100% | 054, 055, 053 |
 
@@ -170,8 +167,7 @@ Closed in this version:
 - The sign-off of the three configurations in both modes at every corner,
   die goals included: timing, electrical, clocks, IR drop, power, DRC, LVS,
   equivalence, gate-level simulation, coverage and mutants, and for the grade
-  its frozen table and ECO goals (runs 054, 049 and 053; the grade's on the
-  layout before the balance after the repair). Their records in
+  its frozen table and ECO goals (runs 054, 055 and 053). Their records in
   `runs/signoff.csv` come from those runs.
 
 Open, listed in `tb/pending`:
@@ -184,11 +180,6 @@ Open, listed in `tb/pending`:
   with its rounds apart.
 
 Open, and not measured by a check:
-
-- The grade's whole sign-off on the layout of run 051 (final DEF c08b44ae)
-  did not finish in this version; its last whole sign-off is run 049, on the
-  layout before the balance after the clock slew repair. The grade's flow
-  timing, own checks and views on the new layout pass (runs 051 and 052).
 
 - Revision 2's and the grade's clock slew keeps no 5 ps design margin at SS:
   the gate of ingress port 2 (ICGx5, the largest gate of its footprint)
@@ -288,7 +279,8 @@ On the layouts of run 040, revision 2's whole sign-off took 97 minutes with
 those of run 045 revision 1's took 73 minutes with 15.6 GB and revision 2's
 94 minutes with 12.8 GB, partly beside other work, and the grade's 69 minutes
 with 19.6 GB at 6 jobs, alone (runs 046, 048 and 049). On those of run 051, revision 1's took 78 minutes with 16.1 GB beside the
-landing checks, and revision 2's 90 minutes with 16.1 GB (runs 053 and 054).
+landing checks, revision 2's 90 minutes with 16.1 GB, and the grade's 79
+minutes with 17.1 GB at 6 jobs, alone (runs 053 to 055).
 
 ## Documents
 
